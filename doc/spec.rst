@@ -1,0 +1,375 @@
+=========================================
+Dvina-DUP guided depth upsampler: design
+=========================================
+
+The block refines a low-resolution time-of-flight (ToF) depth map to the
+resolution of an RGB guide image, one tile at a time. Each tile is solved as a
+Markov random field by red-black Gauss-Seidel iteration on a three-level
+pyramid. Colour edges in the guide image weaken the coupling between
+neighbouring depth pixels, so depth discontinuities follow object outlines.
+
+The block is one flat hard macro, ``dup``, in IHP SG13G2. It runs its solver on
+``core_clk`` (155 MHz) and its stream ports on ``fab_clk`` (100 MHz). Ports,
+packet formats and reset behaviour are given in :doc:`interface`. The internal
+units and their contracts are given in :doc:`units`.
+
+Tile and pyramid
+================
+
+A tile is 64 x 40 output pixels. The 56 x 32 interior (columns 4 to 59, rows 4
+to 35) is delivered, and the 4-pixel border overlaps the neighbouring tiles. A 1280 x 960 frame is 23 x 30
+= 690 tiles.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - level
+     - size (W x H)
+     - default sweeps
+     - ToF sample at pixel
+   * - fine
+     - 64 x 40
+     - 12
+     - (4i, 4j)
+   * - middle
+     - 32 x 20
+     - 24
+     - (2i, 2j)
+   * - coarse
+     - 16 x 10
+     - 32
+     - (i, j)
+
+Sample (i, j), with 0 <= i < 16 and 0 <= j < 10, is the ToF sample number
+16j + i of the tile. Every coarse pixel holds exactly one sample. A pixel that
+holds no sample has c = 0 and z = 0 at that level.
+
+Pixel (x, y) is red when x + y is even and black when it is odd.
+
+Guide unit: edge codes
+======================
+
+Colours
+-------
+
+The fine colour of pixel (x, y) is guide beat 64y + x of the tile (R in bits
+23:16, G in 15:8, B in 7:0). A middle colour is the rounded mean of its 2 x 2
+fine pixels, per channel: (a + b + c + d + 2) >> 2. A coarse colour is the same
+mean over its 2 x 2 middle pixels.
+
+A fine pixel is missing when its guide packet ended before its beat. A middle
+or coarse pixel is missing when any of its four source pixels is missing.
+
+Code of an edge
+---------------
+
+The distance between two pixels is the L1 colour distance
+dist = |R1 - R2| + |G1 - G2| + |B1 - B2| (0 to 765). Its half-octave logarithm is
+h = 0 for dist < 2, and otherwise h = 2m + b, where m is the index of the
+leading one of dist and b is bit m - 1 of dist. The edge code is
+
+    k = min(15, max(0, h - 3))
+
+.. list-table:: Edge code by distance
+   :header-rows: 1
+
+   * - dist
+     - k
+   * - 0 to 3
+     - 0
+   * - 4, 5 / 6, 7
+     - 1 / 2
+   * - 8 to 11 / 12 to 15
+     - 3 / 4
+   * - 16 to 23 / 24 to 31
+     - 5 / 6
+   * - 32 to 47 / 48 to 63
+     - 7 / 8
+   * - 64 to 95 / 96 to 127
+     - 9 / 10
+   * - 128 to 191 / 192 to 255
+     - 11 / 12
+   * - 256 to 383 / 384 to 511
+     - 13 / 14
+   * - 512 to 765
+     - 15
+
+The edge weight is w = 2^-k, and code 15 means that the edge is uncoupled
+(w = 0).
+
+Each pixel owns two codes: R, for the edge to its east neighbour (x + 1, y), and
+D, for the edge to its south neighbour (x, y + 1). R of the last column and D of
+the last row are 15. An edge with a missing pixel at either end is 15.
+
+Update rule
+===========
+
+A half-sweep of colour c updates every pixel of colour c at the current level
+from the current depths of its four neighbours, which all have the other
+colour. The result does not depend on the order of pixels within a half-sweep.
+
+For pixel (x, y) the neighbour codes are
+
+.. list-table::
+   :header-rows: 1
+
+   * - neighbour
+     - pixel
+     - code
+   * - west
+     - (x - 1, y)
+     - R(x - 1, y), or 15 when x = 0
+   * - east
+     - (x + 1, y)
+     - R(x, y)
+   * - north
+     - (x, y - 1)
+     - D(x, y - 1), or 15 when y = 0
+   * - south
+     - (x, y + 1)
+     - D(x, y)
+
+The smoothness weight is lambda = 2^e, with the exponent e from -4 to 3. Each
+neighbour n gets one quantised term, in units of 1/256:
+
+    t_n = 2^(8 + e - k_n)  when k_n < 15 and 8 + e - k_n >= 0, else 0
+
+The same term feeds the denominator and the numerator. A neighbour whose term
+is zero contributes nothing, whatever depth it holds. This covers pixels
+outside the tile, whose code is 15 by position.
+
+With the pixel's sample confidence c (0 to 255, a weight of c/256) and sample
+depth z:
+
+    D = c + sum(t_n)                 (0 to 8,447, 14 bits)
+    N = c * z + sum(t_n * d_n)       (below 2^30)
+
+When D = 0 the pixel keeps its depth. Otherwise its new depth is the quotient
+q below, saturated to 65,535.
+
+Reciprocal and quotient
+-----------------------
+
+All quantities are non-negative integers except E. Shifts are floor divisions
+by powers of two, also for negative E.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - definition
+     - width
+   * - exponent
+     - p = index of the leading one of D (0 to 13)
+     -
+   * - normalised D
+     - M = D << (23 - p)
+     - 24 bits, bit 23 set
+   * - table index
+     - i = (M >> 17) & 63
+     - 6 bits
+   * - seed
+     - R0 = TABLE[i] = (2^24 + 129 + 2i) // (2 (129 + 2i))
+     - 16 bits
+   * - error
+     - E = (2^39 - M R0) >> 15
+     - signed, |E| < 2^17
+   * - correction factor
+     - F = 2^24 + E + ((E E) >> 24)
+     - 25 bits
+   * - reciprocal
+     - R = (R0 F) >> 20
+     - 20 bits, about 2^20 / (M / 2^23)
+   * - quotient
+     - q = (N R + 2^(19 + p)) >> (20 + p)
+     - 17 bits before saturation
+
+TABLE[i] is 2^23 / (129 + 2i) rounded to nearest, the reciprocal of the middle
+of the i-th of 64 intervals of the normalised denominator. F applies one Newton
+step and its second-order term, (1 + e + e^2) with e = 1 - m r0, so the
+reciprocal is low by about e^3 (below 6e-8) plus its truncation (below 2^-19).
+A flat region, in which every neighbour and sample holds one depth d, therefore
+keeps d exactly for every D from 1 to 8,447 and every d from 0 to 65,535: the
+relative error of R moves the quotient by less than 0.13 LSB, and the
+quotient rounds back to d. The quotient rounds to nearest with ties up on N R,
+so it can differ from the exact rounding of N / D in the last bit near a tie.
+
+Schedule
+========
+
+Each tile is solved in this order:
+
+1. Coarse initialisation: every coarse pixel (i, j) is set to z of sample
+   (i, j), also when its c is 0.
+2. Coarse level: S_c sweeps, each a red half-sweep followed by a black one.
+3. Prolongation to the middle level.
+4. Middle level: S_m sweeps.
+5. Prolongation to the fine level.
+6. Fine level: S_f sweeps.
+7. Drain: the 56 x 32 interior of the fine level is delivered.
+
+Prolongation
+------------
+
+Prolongation doubles a level. With the coarser level a of width W_a and height
+H_a, the finer level b is
+
+.. list-table::
+   :header-rows: 1
+
+   * - finer pixel
+     - value
+   * - b(2x, 2y)
+     - a(x, y)
+   * - b(2x + 1, 2y)
+     - (a(x, y) + a(x', y) + 1) >> 1
+   * - b(2x, 2y + 1)
+     - (a(x, y) + a(x, y') + 1) >> 1
+   * - b(2x + 1, 2y + 1)
+     - (a(x, y) + a(x', y) + a(x, y') + a(x', y') + 2) >> 2
+
+where x' = min(x + 1, W_a - 1) and y' = min(y + 1, H_a - 1), so the last
+column and row repeat the coarser edge value. The rounding is to nearest with
+ties up, and the result can never exceed 65,535.
+
+Configuration
+=============
+
+Configuration arrives in-band on the ToF stream (:doc:`interface`). It takes
+effect in stream order and persists until it is changed, also when the tile
+that carried it is discarded. A tile is solved with the configuration in effect
+when its ToF packet ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - field
+     - range
+     - default
+   * - 0
+     - lambda exponent e, bits 2:0, two's complement
+     - -4 to 3
+     - 0
+   * - 1
+     - coarse sweeps S_c, bits 5:0
+     - 1 to 63 (0 is read as 1)
+     - 32
+   * - 2
+     - middle sweeps S_m, bits 5:0
+     - 1 to 63 (0 is read as 1)
+     - 24
+   * - 3
+     - fine sweeps S_f, bits 5:0
+     - 1 to 63 (0 is read as 1)
+     - 12
+
+Memories
+========
+
+Depth store
+-----------
+
+Eight two-port 256x32 SRAMs (RM_IHPSG13_2P_256x32_c2_bm_bist) hold the three
+levels in separate regions, so the fine level of one tile can be drained while
+the next tile solves its coarse and middle levels. A word holds two pixels of
+one colour in one row: the lower half holds the pixel with the smaller column.
+Port A reads and port B writes with a per-bit mask. Lane i writes bank i / 2,
+half i mod 2.
+
+.. list-table:: Depth store layout
+   :header-rows: 1
+
+   * - level
+     - words a colour and row
+     - bank of word w
+     - words a bank
+     - region
+   * - fine
+     - 16, in two chunks of 8
+     - w mod 8
+     - 160
+     - 0 to 159
+   * - middle
+     - 8
+     - w
+     - 40
+     - 160 to 199
+   * - coarse
+     - 4, two rows a cycle
+     - w + 4 (row mod 2)
+     - 10
+     - 200 to 209
+
+A read of a word follows its last write by at least one cycle, because the
+macro does not resolve a collision between its ports.
+
+Edge store
+----------
+
+Four single-port 256x64 SRAMs (RM_IHPSG13_1P_256x64_c2_bm_bist) hold two tile
+slots: slot s is addresses 128s to 128s + 124 of every bank. One slot is
+loaded while the other is solved.
+
+An R word holds the 16 R codes of columns 16j to 16j + 15 of one row (code n in
+bits 4n + 3 to 4n). A D word holds 16 D codes of one colour: at the fine and
+middle levels the colour-c pixels of row r in columns 32h to 32h + 31, where h
+is the chunk; code n belongs to column 32h + 2n + ((r + c) mod 2). At the
+coarse level a D word holds the colour-c codes of the row pair q: codes 0 to 7
+are row 2q (column 2n + c), codes 8 to 15 are row 2q + 1 (column
+2(n - 8) + 1 - c). A sample word holds two samples: sample 2w in bits 31:0 and
+2w + 1 in bits 63:32, each as c in bits 23:16 and z in bits 15:0, with the
+other bits zero.
+
+.. list-table:: Edge store layout within a slot (offset 0 to 124)
+   :header-rows: 1
+
+   * - word
+     - bank
+     - offset
+   * - fine R, row r, word j (0 to 3)
+     - j mod 2
+     - 2r + j / 2
+   * - middle R, row r, word j (0, 1)
+     - j
+     - 80 + r
+   * - coarse R, row r
+     - r mod 2
+     - 100 + r / 2
+   * - fine D, row r, chunk h, colour c
+     - 2 + (r + h) mod 2
+     - 2r + c
+   * - middle D, row r, colour c
+     - 2 + r mod 2
+     - 80 + 2 (r / 2) + c
+   * - coarse D, row pair q, colour c
+     - 2 + c
+     - 100 + q
+   * - sample word w (0 to 79)
+     - w mod 4
+     - 105 + w / 4
+
+Each bank holds 125 words a slot. The solve reads all four banks in every
+full-rate cycle, so the words of the next tile are written one word a bank at
+a time, each write taking one cycle from the solve.
+
+Timing
+======
+
+Update latency
+--------------
+
+The update latency is counted from the clock edge at which a depth bank
+samples the read address of the north neighbour row of a pixel to the edge at
+which a bank samples the write of that pixel. It is at most 17 core cycles at
+every level. The pipeline of the architecture gives 15 cycles at the fine
+level, 13 at the middle and 12 at the coarse level. Edge store writes and
+drain reads are taken between half-sweeps, never inside one, so they do not
+lengthen it.
+
+Tile time
+---------
+
+With 16 lanes and the default sweeps a tile takes at most 7,400 core cycles
+between consecutive status packets in a sustained stream. The guide input
+alone takes 2,560 fab_clk cycles (3,968 core cycles) a tile.
