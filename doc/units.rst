@@ -50,6 +50,30 @@ the output buffer run on the free ``core_clk``.
      - ``core_clk``
      - SRAM wrappers
 
+Wrappers
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - ports
+     - cell
+   * - ``dup_clock_gate``
+     - ``clk``, ``enable``, ``test_enable`` (``scan_en``), ``gated_clk``
+     - sg13g2_slgcp_1
+   * - ``dup_sync #(WIDTH)``
+     - ``clk``, ``rst_n``, ``d``, ``q``: two flip-flops a bit
+     - flip-flops
+   * - ``dup_reset_sync``
+     - ``clk``, ``rst_in_n``, ``scan_mode``, ``rst_out_n``: asserted at once,
+       released after two edges, bypassed in scan mode
+     - flip-flops
+   * - ``dup_sram_2p``, ``dup_sram_1p``
+     - the solver's SRAM wrappers; ``A_DLY`` and ``B_DLY`` tied to 1, BIST
+       inputs inactive, the macro disabled while ``scan_mode`` is high
+     - RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist
+
 Input buffer entries
 ====================
 
