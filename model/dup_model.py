@@ -178,8 +178,10 @@ def prolong(level_depths, width, height):
 def neighbour_codes(codes, width, height, x, y):
     index = y * width + x
     west = codes["R"][index - 1] if x > 0 else CODE_UNCOUPLED
+    east = codes["R"][index] if x + 1 < width else CODE_UNCOUPLED
     north = codes["D"][index - width] if y > 0 else CODE_UNCOUPLED
-    return [west, codes["R"][index], north, codes["D"][index]]
+    south = codes["D"][index] if y + 1 < height else CODE_UNCOUPLED
+    return [west, east, north, south]
 
 
 def neighbour_indices(width, height, x, y):
