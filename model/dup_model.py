@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 
+import argparse
+
 DEPTH_MAX = 65535
 CODE_UNCOUPLED = 15
 
@@ -309,3 +311,264 @@ def edge_store_words(codes, samples):
         words[(w % 4, 105 + w // 4)] = pair
 
     return words
+
+
+# guide framing
+
+def guide_packets(beats):
+    packets = []
+    errors = []
+    packet = None
+    trailing_index = None
+    trailing_counted = False
+    for position, (tdata, tlast) in enumerate(beats):
+        index = (tdata >> 24) & 255
+        if trailing_index is not None:
+            if index == trailing_index:
+                if not trailing_counted:
+                    errors.append(position)
+                    trailing_counted = True
+                if tlast:
+                    trailing_index = None
+                continue
+            trailing_index = None
+
+        if packet is None:
+            packet = {"index": index, "pixels": [], "end": None}
+        packet["pixels"].append(tdata & 0xFFFFFF)
+
+        if len(packet["pixels"]) == GUIDE_BEATS:
+            packet["end"] = position
+            packets.append(packet)
+            packet = None
+            if not tlast:
+                trailing_index = index
+                trailing_counted = False
+        elif tlast:
+            errors.append(position)
+            packet["end"] = position
+            packets.append(packet)
+            packet = None
+    return packets, packet, errors
+
+
+# tof framing
+
+def latch_config(registers):
+    lambda_exp = registers[0] & 7
+    if lambda_exp >= 4:
+        lambda_exp -= 8
+    return {
+        "lambda_exp": lambda_exp,
+        "sweeps_coarse": max(1, registers[1] & 63),
+        "sweeps_middle": max(1, registers[2] & 63),
+        "sweeps_fine": max(1, registers[3] & 63),
+    }
+
+
+def tof_packets(beats):
+    registers = [DEFAULT_CONFIG["lambda_exp"] & 7, DEFAULT_CONFIG["sweeps_coarse"],
+                 DEFAULT_CONFIG["sweeps_middle"], DEFAULT_CONFIG["sweeps_fine"]]
+    packets = []
+    errors = []
+    packet = None
+    header_seen = False
+    long_pending = False
+
+    def close(position, short):
+        nonlocal packet, long_pending
+        if short:
+            errors.append(position)
+            packet["samples"] += [(0, 0)] * (SAMPLES - len(packet["samples"]))
+        packet["end"] = position
+        packet["config"] = latch_config(registers)
+        packets.append(packet)
+        packet = None
+        long_pending = True
+
+    for position, (tdata, tlast) in enumerate(beats):
+        kind = (tdata >> 30) & 3
+
+        if kind == 1:
+            if packet is not None:
+                close(position, True)
+            packet = {"index": tdata & 255, "samples": [], "end": None}
+            header_seen = True
+            long_pending = False
+            if tlast:
+                close(position, True)
+
+        elif kind == 2:
+            register = (tdata >> 24) & 15
+            if register < 4:
+                registers[register] = tdata & 0xFFFF
+            else:
+                errors.append(position)
+            if tlast and packet is not None:
+                close(position, True)
+
+        elif kind == 3:
+            errors.append(position)
+            if tlast and packet is not None:
+                close(position, True)
+
+        elif packet is not None:
+            packet["samples"].append((tdata & 0xFFFF, (tdata >> 16) & 255))
+            if len(packet["samples"]) == SAMPLES:
+                close(position, False)
+            elif tlast:
+                close(position, True)
+
+        elif not header_seen:
+            errors.append(position)
+        elif long_pending:
+            errors.append(position)
+            long_pending = False
+
+    return packets, packet, errors
+
+
+# tile pairing
+
+def older(index_a, index_b):
+    return 1 <= (index_b - index_a) % 256 <= 127
+
+
+def pair_tiles(guide, tof):
+    tiles = []
+    discards = 0
+    guide_next = 0
+    tof_next = 0
+    while guide_next < len(guide) and tof_next < len(tof):
+        guide_packet = guide[guide_next]
+        tof_packet = tof[tof_next]
+        if guide_packet["index"] == tof_packet["index"]:
+            if guide_packet["end"] is None or tof_packet["end"] is None:
+                break
+            tiles.append((guide_packet, tof_packet, discards))
+            discards = 0
+            guide_next += 1
+            tof_next += 1
+        elif not older(tof_packet["index"], guide_packet["index"]):
+            discards += 1
+            guide_next += 1
+        else:
+            discards += 1
+            tof_next += 1
+    return tiles, discards
+
+
+# streams
+
+def count_events(positions, ends):
+    counts = [0] * len(ends)
+    tile = 0
+    unreported = 0
+    for position in sorted(positions):
+        while tile < len(ends) and ends[tile] < position:
+            tile += 1
+        if tile < len(ends):
+            counts[tile] += 1
+        else:
+            unreported += 1
+    return counts, unreported
+
+
+def status_word(index, guide_errors, tof_errors, discards):
+    return (index
+            | (min(guide_errors, 255) << 8)
+            | (min(tof_errors, 255) << 16)
+            | (min(discards, 255) << 24))
+
+
+def run_streams(guide_beats, tof_beats):
+    guide, guide_open, guide_errors = guide_packets(guide_beats)
+    tof, tof_open, tof_errors = tof_packets(tof_beats)
+
+    # an open packet can still lose the pairing, so it takes part in it
+    if guide_open is not None:
+        guide.append(guide_open)
+    if tof_open is not None:
+        tof.append(tof_open)
+    tiles, discards_unreported = pair_tiles(guide, tof)
+
+    # The hardware counts an event in the status of whichever tile is handed
+    # over next, which depends on timing. Here each event goes to the first
+    # paired tile whose packet in the same stream ends at or after the event,
+    # and each discard to the next tile paired after it.
+    guide_counts, guide_unreported = count_events(guide_errors,
+                                                  [g["end"] for g, t, d in tiles])
+    tof_counts, tof_unreported = count_events(tof_errors,
+                                              [t["end"] for g, t, d in tiles])
+
+    output = []
+    for number, (guide_packet, tof_packet, discards) in enumerate(tiles):
+        codes = guide_codes(guide_packet["pixels"])
+        depths = solve_tile(codes, tof_packet["samples"], tof_packet["config"])
+        beats = interior_beats(depths["fine"])
+        for position, word in enumerate(beats):
+            output.append((word, int(position == DEPTH_BEATS - 1), 0))
+        status = status_word(guide_packet["index"], guide_counts[number],
+                             tof_counts[number], discards)
+        output.append((status, 1, 1))
+
+    totals = {
+        "tiles": len(tiles),
+        "guide_errors": len(guide_errors),
+        "tof_errors": len(tof_errors),
+        "discards": sum(d for g, t, d in tiles) + discards_unreported,
+        "unreported": {
+            "guide_errors": guide_unreported,
+            "tof_errors": tof_unreported,
+            "discards": discards_unreported,
+        },
+    }
+    return output, totals
+
+
+# command line
+
+def read_beats(path):
+    beats = []
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            text = line.strip()
+            if not text:
+                continue
+            if len(text) != 9 or text[0] not in "01":
+                raise ValueError("%s:%d: not a beat: %r" % (path, number, text))
+            beats.append((int(text[1:], 16), int(text[0])))
+    return beats
+
+
+def write_beats(path, beats):
+    with open(path, "w") as stream:
+        for tdata, tlast, tuser in beats:
+            stream.write("%d%08x\n" % (2 * tuser + tlast, tdata))
+
+
+def main(arguments=None):
+    parser = argparse.ArgumentParser(description="Reference model of the depth upsampler")
+    parser.add_argument("--guide", required=True, help="guide beats, one {tlast, tdata} a line")
+    parser.add_argument("--tof", required=True, help="ToF beats, one {tlast, tdata} a line")
+    parser.add_argument("--out", required=True,
+                        help="depth beats, one {2 tuser + tlast, tdata} a line")
+    options = parser.parse_args(arguments)
+
+    try:
+        guide_beats = read_beats(options.guide)
+        tof_beats = read_beats(options.tof)
+    except (OSError, ValueError) as error:
+        parser.error(str(error))
+    output, totals = run_streams(guide_beats, tof_beats)
+    write_beats(options.out, output)
+    print("tiles %d guide_errors %d tof_errors %d discards %d" % (
+        totals["tiles"], totals["guide_errors"], totals["tof_errors"], totals["discards"]))
+    unreported = totals["unreported"]
+    print("unreported guide_errors %d tof_errors %d discards %d" % (
+        unreported["guide_errors"], unreported["tof_errors"], unreported["discards"]))
+    return 0
+
+
+if __name__ == "__main__":
+    raise SystemExit(main())
