@@ -50,7 +50,7 @@ def term(code, lambda_exp):
     return 1 << shift
 
 
-def reciprocal(D):
+def reciprocal_steps(D):
     if not 1 <= D < (1 << 14):
         raise ValueError("denominator out of range: %d" % D)
     p = D.bit_length() - 1
@@ -58,7 +58,13 @@ def reciprocal(D):
     seed = TABLE[(normalised >> 17) & 63]
     error = ((1 << 39) - normalised * seed) >> 15
     factor = (1 << 24) + error + ((error * error) >> 24)
-    return p, (seed * factor) >> 20
+    return {"p": p, "M": normalised, "R0": seed, "E": error, "F": factor,
+            "R": (seed * factor) >> 20}
+
+
+def reciprocal(D):
+    steps = reciprocal_steps(D)
+    return steps["p"], steps["R"]
 
 
 def quotient(N, D):

@@ -1,0 +1,319 @@
+import pathlib
+import random
+import subprocess
+import sys
+
+import pytest
+
+MODEL_DIR = pathlib.Path(__file__).resolve().parents[1] / "model"
+sys.path.insert(0, str(MODEL_DIR))
+
+import dup_model as model  # noqa: E402
+
+EDGE_CODE_RANGES = [
+    (0, 3, 0), (4, 5, 1), (6, 7, 2), (8, 11, 3), (12, 15, 4),
+    (16, 23, 5), (24, 31, 6), (32, 47, 7), (48, 63, 8), (64, 95, 9),
+    (96, 127, 10), (128, 191, 11), (192, 255, 12), (256, 383, 13),
+    (384, 511, 14), (512, 765, 15),
+]
+
+
+def flat_guide(colour=0x406080):
+    return [colour] * model.GUIDE_BEATS
+
+
+def flat_samples(z, c=0):
+    return [(z, c)] * model.SAMPLES
+
+
+def guide_packet(index, pixels, last=True):
+    beats = [((index << 24) | pixel, 0) for pixel in pixels]
+    if last:
+        beats[-1] = (beats[-1][0], 1)
+    return beats
+
+
+def tof_packet(index, samples, config=(), last=True):
+    beats = [((1 << 30) | index, 0)]
+    beats += [((2 << 30) | (register << 24) | value, 0) for register, value in config]
+    beats += [((c << 16) | z, 0) for z, c in samples]
+    if last:
+        beats[-1] = (beats[-1][0], 1)
+    return beats
+
+
+def statuses(output):
+    return [tdata for tdata, tlast, tuser in output if tuser]
+
+
+# numerics
+
+def test_edge_code_table():
+    for low, high, code in EDGE_CODE_RANGES:
+        for dist in range(low, high + 1):
+            assert model.edge_code(dist) == code, dist
+
+
+def test_colour_distance():
+    assert model.colour_distance(0x000000, 0xFFFFFF) == 765
+    assert model.colour_distance(0x102030, 0x0F2232) == 5
+
+
+def test_table_seeds():
+    assert len(model.TABLE) == 64
+    for i, seed in enumerate(model.TABLE):
+        assert abs(seed - (1 << 23) / (129 + 2 * i)) <= 0.5
+        assert seed < 1 << 16
+
+
+def test_reciprocal_widths():
+    for D in range(1, 8448):
+        steps = model.reciprocal_steps(D)
+        assert 1 << 23 <= steps["M"] < 1 << 24
+        assert abs(steps["E"]) < 1 << 17
+        assert 0 <= steps["F"] < 1 << 25
+        assert 0 < steps["R"] < 1 << 20
+
+
+def test_flat_quotient_every_denominator():
+    # the error grows with the depth, so 65535 bounds every smaller depth
+    for D in range(1, 8448):
+        for depth in (0, 1, 8000, 20000, 65534, 65535):
+            assert model.quotient(D * depth, D) == depth, (D, depth)
+
+
+def test_quotient_saturates():
+    assert model.quotient(65536 * 5, 5) == 65535
+    assert model.quotient((1 << 30) - 1, 1) == 65535
+
+
+def test_isolated_sample_full_depth():
+    assert model.update_pixel([15] * 4, [0] * 4, 128, 65535, 0) == (True, 65535)
+
+
+def test_terms():
+    for lambda_exp in range(-4, 4):
+        for code in range(16):
+            expected = 0
+            if code < 15 and 8 + lambda_exp - code >= 0:
+                expected = 2 ** (8 + lambda_exp - code)
+            assert model.term(code, lambda_exp) == expected
+
+
+def test_weak_edges_quantised_in_both_sums():
+    assert model.update_pixel([8, 9, 9, 9], [10000] * 4, 0, 0, 0) == (True, 10000)
+    assert model.update_pixel([8, 9, 9, 9], [10000, 20000, 30000, 40000], 0, 0, 0) == (True, 10000)
+    assert model.update_pixel([9, 9, 9, 9], [10000] * 4, 0, 0, 0) == (False, 0)
+    assert model.update_pixel([4, 5, 5, 5], [10000] * 4, 0, 0, -4) == (True, 10000)
+    assert model.update_pixel([11, 12, 12, 12], [10000] * 4, 0, 0, 3) == (True, 10000)
+
+
+def test_uncoupled_border_neighbour():
+    assert model.update_pixel([15, 0, 0, 0], [65535, 100, 100, 100], 0, 0, 0) == (True, 100)
+    assert model.update_pixel([15, 15, 15, 15], [65535] * 4, 0, 5000, 3) == (False, 0)
+
+
+def test_solver_matches_pixel_update():
+    generator = random.Random(7)
+    for level in model.LEVELS:
+        width = model.LEVEL_WIDTH[level]
+        height = model.LEVEL_HEIGHT[level]
+        codes = {"R": [generator.randrange(16) for _ in range(width * height)],
+                 "D": [generator.randrange(16) for _ in range(width * height)]}
+        samples = [(generator.randrange(65536), generator.choice([0, 1, 100, 255]))
+                   for _ in range(model.SAMPLES)]
+        conf, depth = model.level_samples(samples, level)
+        for lambda_exp in (-4, 0, 3):
+            for colour in (0, 1):
+                depths = [generator.choice([0, 65535, generator.randrange(65536)])
+                          for _ in range(width * height)]
+                expected = list(depths)
+                for y in range(height):
+                    for x in range((y + colour) % 2, width, 2):
+                        index = y * width + x
+                        neighbours = [65535 if n is None else expected[n]
+                                      for n in model.neighbour_indices(width, height, x, y)]
+                        write, result = model.update_pixel(
+                            model.neighbour_codes(codes, width, height, x, y),
+                            neighbours, conf[index], depth[index], lambda_exp)
+                        if write:
+                            expected[index] = result
+                plan = model.half_sweep_plan(codes, conf, depth, width, height,
+                                             lambda_exp, colour)
+                model.half_sweep(depths, plan)
+                assert depths == expected, (level, lambda_exp, colour)
+
+
+# tile
+
+@pytest.mark.parametrize("depth", [1, 8000, 20000, 65535])
+def test_flat_region_without_samples(depth):
+    codes = model.guide_codes(flat_guide())
+    assert set(codes["fine"]["R"]) == {0, 15}
+    result = model.solve_tile(codes, flat_samples(depth), model.DEFAULT_CONFIG)
+    for level in model.LEVELS:
+        assert set(result[level]) == {depth}, level
+
+
+def test_samples_without_confidence_initialise_coarse():
+    generator = random.Random(11)
+    samples = [(generator.randrange(65536), 0) for _ in range(model.SAMPLES)]
+    assert model.initial_coarse(samples) == [z for z, c in samples]
+
+    codes = model.guide_codes([None] * model.GUIDE_BEATS)
+    for level in model.LEVELS:
+        assert set(codes[level]["R"]) == {15}
+        assert set(codes[level]["D"]) == {15}
+    result = model.solve_tile(codes, samples, model.DEFAULT_CONFIG)
+    coarse = [z for z, c in samples]
+    middle = model.prolong(coarse, 16, 10)
+    assert result["coarse"] == coarse
+    assert result["middle"] == middle
+    assert result["fine"] == model.prolong(middle, 32, 20)
+
+
+def test_isolated_pixel_keeps_sample_depth():
+    guide = flat_guide()
+    guide[64 * 20 + 28:64 * 20 + 32] = [None] * 4
+    guide[64 * 21 + 28:64 * 21 + 32] = [None] * 4
+    guide[64 * 22 + 28:64 * 22 + 32] = [None] * 4
+    guide[64 * 23 + 28:64 * 23 + 32] = [None] * 4
+    codes = model.guide_codes(guide)
+    isolated = 5 * 16 + 7
+    assert model.neighbour_codes(codes["coarse"], 16, 10, 7, 5) == [15] * 4
+    samples = flat_samples(8000)
+    samples[isolated] = (31000, 0)
+    result = model.solve_tile(codes, samples, model.DEFAULT_CONFIG)
+    assert result["coarse"][isolated] == 31000
+    assert result["coarse"][isolated + 1] == 8000
+
+
+def test_prolong_last_column_and_row():
+    coarse = [100 * y + x for y in range(10) for x in range(16)]
+    coarse[9 * 16 + 15] = 65535
+    coarse[9 * 16 + 14] = 65534
+    finer = model.prolong(coarse, 16, 10)
+    assert len(finer) == 32 * 20
+    for y in range(10):
+        assert finer[2 * y * 32 + 31] == coarse[y * 16 + 15]
+    for x in range(16):
+        assert finer[19 * 32 + 2 * x] == coarse[9 * 16 + x]
+    assert finer[19 * 32 + 31] == 65535
+    assert finer[19 * 32 + 29] == 65535
+    assert finer[18 * 32 + 29] == (coarse[9 * 16 + 14] + 65535 + 1) >> 1
+    assert finer[1 * 32 + 1] == (0 + 1 + 100 + 101 + 2) >> 2
+
+
+def test_prolong_ties_round_up():
+    assert model.prolong([3, 4], 2, 1) == [3, 4, 4, 4, 3, 4, 4, 4]
+
+
+def test_interior_beats_order():
+    fine = [(y << 8) | x for y in range(40) for x in range(64)]
+    beats = model.interior_beats(fine)
+    assert len(beats) == model.DEPTH_BEATS
+    assert beats[0] == (4 << 8 | 4) | ((4 << 8 | 5) << 16)
+    assert beats[27] == (4 << 8 | 58) | ((4 << 8 | 59) << 16)
+    assert beats[-1] == (35 << 8 | 58) | ((35 << 8 | 59) << 16)
+
+
+def test_edge_store_image():
+    generator = random.Random(5)
+    pixels = [generator.choice([0x000000, 0x202020, 0xFFFFFF]) for _ in range(model.GUIDE_BEATS)]
+    codes = model.guide_codes(pixels)
+    samples = [(generator.randrange(65536), generator.randrange(256)) for _ in range(model.SAMPLES)]
+    words = model.edge_store_words(codes, samples)
+    for bank in range(4):
+        assert sorted(offset for b, offset in words if b == bank) == list(range(125))
+
+    fine = codes["fine"]
+    assert words[(1, 2 * 7 + 1)] & 15 == fine["R"][64 * 7 + 48]
+    assert words[(3, 2 * 6 + 1)] >> 60 == fine["D"][64 * 6 + 32 + 30 + 1]
+    coarse = codes["coarse"]
+    assert (words[(3, 102)] >> 32) & 15 == coarse["D"][16 * 5 + 0]
+    assert words[(2, 105 + 19)] >> 32 == (samples[157][1] << 16) | samples[157][0]
+
+
+# streams
+
+def test_streams_pair_and_count():
+    pixels = flat_guide()
+    samples = flat_samples(9000, 40)
+    guide = (guide_packet(1, pixels) + guide_packet(2, pixels[:2000])
+             + guide_packet(4, pixels))
+    tof = (tof_packet(1, samples) + tof_packet(3, samples)
+           + tof_packet(4, samples[:100], config=[(0, 7), (9, 1)]))
+    output, totals = model.run_streams(guide, tof)
+    assert len(output) == 2 * (model.DEPTH_BEATS + 1)
+    assert statuses(output) == [1, 4 | (1 << 8) | (2 << 16) | (2 << 24)]
+    assert output[model.DEPTH_BEATS - 1][1:] == (1, 0)
+    assert all(tlast == 0 for tdata, tlast, tuser in output[:model.DEPTH_BEATS - 1])
+    assert totals["guide_errors"] == 1
+    assert totals["tof_errors"] == 2
+    assert totals["discards"] == 2
+
+
+def test_streams_index_difference_of_half():
+    pixels = flat_guide()
+    samples = flat_samples(700, 9)
+    guide = guide_packet(0x81, pixels) + guide_packet(0x01, pixels)
+    output, totals = model.run_streams(guide, tof_packet(0x01, samples))
+    assert statuses(output) == [0x01 | (1 << 24)]
+
+    guide = guide_packet(0x01, pixels)
+    tof = tof_packet(0x81, samples) + tof_packet(0x01, samples)
+    output, totals = model.run_streams(guide, tof)
+    assert statuses(output) == []
+    assert totals["unreported"]["discards"] == 1
+
+
+def test_configuration_registers():
+    assert model.latch_config([4, 0, 0, 0]) == {
+        "lambda_exp": -4, "sweeps_coarse": 1, "sweeps_middle": 1, "sweeps_fine": 1}
+    assert model.latch_config([0xFFFB, 0xFFFF, 0x40, 0x41]) == {
+        "lambda_exp": 3, "sweeps_coarse": 63, "sweeps_middle": 1, "sweeps_fine": 1}
+
+
+def test_streams_long_packets_count_in_next_tile():
+    pixels = flat_guide()
+    samples = flat_samples(500, 255)
+    guide = guide_packet(1, pixels, last=False) + guide_packet(1, pixels[:3]) + guide_packet(2, pixels)
+    tof = tof_packet(1, samples) + [(7, 0), (8, 1)] + tof_packet(2, samples)
+    output, totals = model.run_streams(guide, tof)
+    assert statuses(output) == [1, 2 | (1 << 8) | (1 << 16)]
+    assert totals["unreported"] == {"guide_errors": 0, "tof_errors": 0, "discards": 0}
+
+
+def test_streams_configuration_persists():
+    pixels = [0x000000 if x < 32 else 0xFFFFFF for y in range(40) for x in range(64)]
+    samples = [(1000 if i < 8 else 30000, 16) for j in range(10) for i in range(16)]
+    config = [(0, 3), (1, 2), (2, 0), (3, 1)]
+    guide = guide_packet(5, pixels) + guide_packet(6, pixels)
+    tof = tof_packet(5, samples, config=config) + tof_packet(6, samples)
+    output, totals = model.run_streams(guide, tof)
+    latched = {"lambda_exp": 3, "sweeps_coarse": 2, "sweeps_middle": 1, "sweeps_fine": 1}
+    expected = model.interior_beats(
+        model.solve_tile(model.guide_codes(pixels), samples, latched)["fine"])
+    depth = [tdata for tdata, tlast, tuser in output if not tuser]
+    assert depth[:model.DEPTH_BEATS] == expected
+    assert depth[model.DEPTH_BEATS:] == expected
+
+
+def test_command_line(tmp_path):
+    pixels = flat_guide()
+    guide = guide_packet(9, pixels)
+    tof = tof_packet(9, flat_samples(1234, 200))
+    (tmp_path / "g.hex").write_text("".join("%d%08x\n" % (tlast, tdata) for tdata, tlast in guide))
+    (tmp_path / "t.hex").write_text("".join("%d%08x\n" % (tlast, tdata) for tdata, tlast in tof))
+    command = [sys.executable, str(MODEL_DIR / "dup_model.py"), "--guide", "g.hex",
+               "--tof", "t.hex", "--out", "o.hex"]
+    subprocess.run(command, cwd=tmp_path, check=True, capture_output=True)
+    lines = (tmp_path / "o.hex").read_text().split()
+    assert len(lines) == model.DEPTH_BEATS + 1
+    assert lines[0] == "004d204d2"
+    assert lines[model.DEPTH_BEATS - 1] == "104d204d2"
+    assert lines[-1] == "300000009"
+
+    (tmp_path / "t.hex").write_text("0400000009\n")
+    failed = subprocess.run(command, cwd=tmp_path, capture_output=True)
+    assert failed.returncode != 0
