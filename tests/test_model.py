@@ -155,6 +155,20 @@ def test_flat_region_without_samples(depth):
         assert set(result[level]) == {depth}, level
 
 
+def test_guide_means_and_missing_pixels():
+    assert model.mean_colour([0x010203, 0x010203, 0x020304, 0x020304]) == 0x020304
+    assert model.mean_colour([0x010203, None, 0x020304, 0x020304]) is None
+    codes = model.guide_codes(flat_guide()[:64 * 39 + 10])
+    assert codes["fine"]["R"][64 * 39 + 8] == 0
+    assert codes["fine"]["R"][64 * 39 + 9] == 15
+    assert codes["fine"]["D"][64 * 38 + 9] == 0
+    assert codes["fine"]["D"][64 * 38 + 10] == 15
+    assert codes["middle"]["R"][32 * 19 + 3] == 0
+    assert codes["middle"]["R"][32 * 19 + 4] == 15
+    assert codes["coarse"]["R"][16 * 9 + 0] == 0
+    assert codes["coarse"]["R"][16 * 9 + 1] == 15
+
+
 def test_samples_without_confidence_initialise_coarse():
     generator = random.Random(11)
     samples = [(generator.randrange(65536), 0) for _ in range(model.SAMPLES)]
@@ -251,6 +265,24 @@ def test_streams_pair_and_count():
     assert totals["guide_errors"] == 1
     assert totals["tof_errors"] == 2
     assert totals["discards"] == 2
+
+
+def test_streams_tof_errors():
+    pixels = flat_guide()
+    samples = [(100 * number, 200) for number in range(model.SAMPLES)]
+    guide = guide_packet(1, pixels) + guide_packet(2, pixels)
+    tof = [(5, 0), (6, 0)] + tof_packet(1, samples[:90], last=False)
+    tof += [(3 << 30, 0)] + tof_packet(2, samples)
+    output, totals = model.run_streams(guide, tof)
+    assert statuses(output) == [1 | (4 << 16), 2]
+    padded = samples[:90] + [(0, 0)] * 70
+    expected = model.interior_beats(
+        model.solve_tile(model.guide_codes(pixels), padded, model.DEFAULT_CONFIG)["fine"])
+    assert [tdata for tdata, tlast, tuser in output[:model.DEPTH_BEATS]] == expected
+
+    tof = tof_packet(1, samples) + [(5, 0), (2 << 30, 0), (6, 0), (7, 1)]
+    output, totals = model.run_streams(guide, tof)
+    assert totals["tof_errors"] == 1
 
 
 def test_streams_index_difference_of_half():
