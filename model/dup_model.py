@@ -498,8 +498,8 @@ def run_streams(guide_beats, tof_beats):
         tof.append(tof_open)
     tiles, discards_unreported = pair_tiles(guide, tof)
 
-    # The hardware counts an event in the status of whichever tile is handed
-    # over next, which depends on timing. Here each event goes to the first
+    # the hardware counts an event in the status of whichever tile is handed
+    # over next, which depends on timing. here each event goes to the first
     # paired tile whose packet in the same stream ends at or after the event,
     # and each discard to the next tile paired after it.
     guide_counts, guide_unreported = count_events(guide_errors,

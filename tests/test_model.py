@@ -309,7 +309,8 @@ def test_configuration_registers():
 def test_streams_long_packets_count_in_next_tile():
     pixels = flat_guide()
     samples = flat_samples(500, 255)
-    guide = guide_packet(1, pixels, last=False) + guide_packet(1, pixels[:3]) + guide_packet(2, pixels)
+    guide = (guide_packet(1, pixels, last=False) + guide_packet(1, pixels[:3])
+             + guide_packet(2, pixels))
     tof = tof_packet(1, samples) + [(7, 0), (8, 1)] + tof_packet(2, samples)
     output, totals = model.run_streams(guide, tof)
     assert statuses(output) == [1, 2 | (1 << 8) | (1 << 16)]
