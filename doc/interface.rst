@@ -158,10 +158,15 @@ a beat with ``tlast``, whichever comes first.
   samples get c = 0 and z = 0, and one ToF error is counted.
 - A header that arrives while a packet is open ends that packet as short, and
   opens the next one.
-- Samples that arrive with no packet open are discarded. After a complete
-  packet, the first such run of samples counts one ToF error (a long packet).
-  A sample with no packet open before any header was seen also counts one ToF
-  error for each beat.
+- Samples that arrive with no packet open are discarded. After a packet has
+  ended, whether complete or short, the first run of such samples before the
+  next header counts one ToF error (a long packet). A sample with no packet
+  open before any header was seen counts one ToF error for each beat.
+- ``tlast`` ends an open packet on any beat, also on a header (which then
+  opens and closes a packet with no samples), a configuration beat, a reserved
+  beat or a beat with an unknown register. A configuration beat with ``tlast``
+  applies to the tile that it closes. A reserved or unknown beat with
+  ``tlast`` counts its own error as well as the short packet.
 
 Tile pairing
 ============
@@ -204,7 +209,9 @@ The status packet is one beat with ``tuser`` and ``tlast`` high.
 The counts cover the events seen from the hand-over of the previous solved tile
 to the hand-over of this one. An event is seen when the beat that shows it
 leaves the input buffer, so the extra beats of a long packet may count in the
-status of the next tile. Over a whole stream the counts add up exactly.
+status of the next tile. Over a stream, the counts of all status packets add
+up to the events seen before the last hand-over; events after it are reported
+with the next tile.
 
 Tiles are delivered in the order in which they were paired. ``depth_tvalid``
 may fall between beats, and ``depth_tdata``, ``tlast`` and ``tuser`` hold while

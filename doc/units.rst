@@ -122,14 +122,17 @@ into the guide or ToF buffer. An entry is a 3-bit kind and 32 bits of data.
      - a configuration beat for register 0 to 3
    * - 5
      - ``CLOSE_SHORT``
-     - the open packet ends with fewer samples (``tlast`` on a header or
-       configuration beat, or a new header); the rest is padded, one ToF error
+     - the open packet ends with fewer samples (``tlast`` on a beat that is
+       not a sample, or a new header); the rest is padded, one ToF error
    * - 6
      - ``ERROR``
      - one ToF error (reserved kind, unknown register, long packet, stray sample)
 
 An open packet that ends by ``CLOSE_SHORT`` because of a new header is
-followed by the ``HEADER`` entry of that header. The output buffer entry is
+followed by the ``HEADER`` entry of that header. A header with ``tlast`` gives
+``HEADER`` then ``CLOSE_SHORT``. A reserved beat or unknown register with
+``tlast`` inside an open packet gives ``ERROR`` then ``CLOSE_SHORT``, and a
+configuration beat with ``tlast`` gives ``CONFIG`` then ``CLOSE_SHORT``. The output buffer entry is
 ``depth_tdata``, ``depth_tlast`` and ``depth_tuser``.
 
 Loader to solver
