@@ -1,0 +1,2 @@
+include = ["signoff/dup.limits.toml", "signoff/dup.layout.toml"]
+design = "design.json"
