@@ -202,9 +202,6 @@ module dup_guide_unit
   logic [SOURCES-1:0][1:0]  source_bank;
   logic [SOURCES-1:0][6:0]  source_offset;
   logic                     load_word;
-  logic [63:0]              selected_data;
-  logic [1:0]               selected_bank;
-  logic [6:0]               selected_offset;
 
   always_comb begin
     for (int level = 0; level < 3; level++) begin
@@ -222,17 +219,18 @@ module dup_guide_unit
   end
 
   assign grant = request & (~request + SOURCES'(1));
-  assign load_word = request != '0 && (!word_valid || word_ready);
+  assign word_valid = request != '0;
+  assign load_word = word_valid && word_ready;
 
   always_comb begin
-    selected_data = '0;
-    selected_bank = '0;
-    selected_offset = '0;
+    word_data = '0;
+    word_bank = '0;
+    word_offset = '0;
     for (int source = 0; source < SOURCES; source++) begin
       if (grant[source]) begin
-        selected_data = selected_data | source_data[source];
-        selected_bank = selected_bank | source_bank[source];
-        selected_offset = selected_offset | source_offset[source];
+        word_data = word_data | source_data[source];
+        word_bank = word_bank | source_bank[source];
+        word_offset = word_offset | source_offset[source];
       end
     end
   end
@@ -255,24 +253,6 @@ module dup_guide_unit
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_valid <= 1'b0;
-    end else if (load_word) begin
-      word_valid <= 1'b1;
-    end else if (word_ready) begin
-      word_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load_word) begin
-      word_data <= selected_data;
-      word_bank <= selected_bank;
-      word_offset <= selected_offset;
-    end
-  end
-
-  assign idle = !s0_valid && level_busy == 3'd0 && constant_left == 3'd0 && !word_valid;
+  assign idle = !s0_valid && level_busy == 3'd0 && constant_left == 3'd0;
 
 endmodule

@@ -55,8 +55,6 @@ module dup_loader
   logic        tof_idle;
   logic        tof_error;
 
-  logic        queue_empty;
-
   // unit clocks
   dup_clock_gate u_guide_gate (
     .clk(clk),
@@ -118,7 +116,7 @@ module dup_loader
     .tile_sweeps_fine(tile_sweeps_fine)
   );
 
-  dup_loader_write_queue u_queue (
+  dup_loader_write_port u_write_port (
     .clk(clk),
     .rst_n(rst_n),
     .guide_valid(guide_word_valid),
@@ -135,8 +133,7 @@ module dup_loader
     .edge_wr_ready(edge_wr_ready),
     .edge_wr_bank(edge_wr_bank),
     .edge_wr_offset(edge_wr_offset),
-    .edge_wr_data(edge_wr_data),
-    .empty(queue_empty)
+    .edge_wr_data(edge_wr_data)
   );
 
   dup_tile_pairing u_pairing (
@@ -148,7 +145,7 @@ module dup_loader
     .tof_complete(tof_closed && tof_idle),
     .tof_index(tof_index),
     .tof_error(tof_error),
-    .writes_idle(queue_empty),
+    .writes_idle(!edge_wr_valid),
     .guide_release(guide_release),
     .tof_release(tof_release),
     .tile_valid(tile_valid),
@@ -156,6 +153,6 @@ module dup_loader
     .tile_status(tile_status)
   );
 
-  assign loader_busy = guide_open || !guide_idle || tof_open || !tof_idle || !queue_empty || tile_valid || (guide_closed && tof_closed);
+  assign loader_busy = guide_open || !guide_idle || tof_open || !tof_idle || edge_wr_valid || tile_valid || (guide_closed && tof_closed);
 
 endmodule

@@ -78,15 +78,21 @@ module dup_loader_level
     end
   end
 
-  // stage 1: channel differences and pair sums
+  // stage 1: channel differences and 2 x 2 mean
   logic                 s1_valid;
   logic                 s1_missing;
   logic [5:0]           s1_x;
   logic [5:0]           s1_y;
   logic [2:0][7:0]      s1_east_difference;
   logic [2:0][7:0]      s1_south_difference;
-  logic [2:0][8:0]      s1_top_sum;
-  logic [2:0][8:0]      s1_bottom_sum;
+  logic [23:0]          s1_mean;
+  logic [2:0][9:0]      mean_sum;
+
+  always_comb begin
+    for (int channel = 0; channel < 3; channel++) begin
+      mean_sum[channel] = 10'(above_left[8*channel +: 8]) + 10'(above[8*channel +: 8]) + 10'(left[8*channel +: 8]) + 10'(in_colour[8*channel +: 8]) + 10'd2;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -104,27 +110,24 @@ module dup_loader_level
       for (int channel = 0; channel < 3; channel++) begin
         s1_east_difference[channel] <= absolute_difference(left[8*channel +: 8], in_colour[8*channel +: 8]);
         s1_south_difference[channel] <= absolute_difference(above[8*channel +: 8], in_colour[8*channel +: 8]);
-        s1_top_sum[channel] <= {1'b0, above_left[8*channel +: 8]} + {1'b0, above[8*channel +: 8]};
-        s1_bottom_sum[channel] <= {1'b0, left[8*channel +: 8]} + {1'b0, in_colour[8*channel +: 8]};
+        s1_mean[8*channel +: 8] <= mean_sum[channel][9:2];
       end
     end
   end
 
-  // stage 2: distances and 2 x 2 mean
+  assign out_valid = s1_valid && s1_x[0] && s1_y[0];
+  assign out_colour = s1_mean;
+  assign out_missing = s1_missing;
+  assign out_x = {1'b0, s1_x[5:1]};
+  assign out_y = {1'b0, s1_y[5:1]};
+
+  // stage 2: distances
   logic                 s2_valid;
   logic                 s2_missing;
   logic [5:0]           s2_x;
   logic [5:0]           s2_y;
   logic [9:0]           s2_east_distance;
   logic [9:0]           s2_south_distance;
-  logic [23:0]          s2_mean;
-  logic [2:0][9:0]      mean_sum;
-
-  always_comb begin
-    for (int channel = 0; channel < 3; channel++) begin
-      mean_sum[channel] = {1'b0, s1_top_sum[channel]} + {1'b0, s1_bottom_sum[channel]} + 10'd2;
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -141,17 +144,8 @@ module dup_loader_level
       s2_y <= s1_y;
       s2_east_distance <= 10'(s1_east_difference[0]) + 10'(s1_east_difference[1]) + 10'(s1_east_difference[2]);
       s2_south_distance <= 10'(s1_south_difference[0]) + 10'(s1_south_difference[1]) + 10'(s1_south_difference[2]);
-      for (int channel = 0; channel < 3; channel++) begin
-        s2_mean[8*channel +: 8] <= mean_sum[channel][9:2];
-      end
     end
   end
-
-  assign out_valid = s2_valid && s2_x[0] && s2_y[0];
-  assign out_colour = s2_mean;
-  assign out_missing = s2_missing;
-  assign out_x = {1'b0, s2_x[5:1]};
-  assign out_y = {1'b0, s2_y[5:1]};
 
   // stage 3: codes and word positions
   // An edge that touches a missing pixel is uncoupled. Pixels go missing in
