@@ -13,7 +13,7 @@ cd "$root" || exit 1
 
 sources="$rtl/dup_pkg.sv $here/sg13g2_slgcp_1.sv $rtl/dup_clock_gate.sv $rtl/dup_loader_level.sv
   $rtl/dup_guide_unit.sv $rtl/dup_tof_loader.sv $rtl/dup_tile_pairing.sv
-  $rtl/dup_loader_write_queue.sv $rtl/dup_loader.sv"
+  $rtl/dup_loader_write_port.sv $rtl/dup_loader.sv"
 failed=0
 
 # lint
