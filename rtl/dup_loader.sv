@@ -55,17 +55,34 @@ module dup_loader
   logic        tof_idle;
   logic        tof_error;
 
+  // Entries are taken only from the cycle after the reset ends, so that no
+  // entry leaves a buffer while the loader is held in reset.
+  logic running;
+  logic guide_offered;
+  logic tof_offered;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
+
+  assign guide_offered = guide_valid && running;
+  assign tof_offered = tof_valid && running;
+
   // unit clocks
   dup_clock_gate u_guide_gate (
     .clk(clk),
-    .enable(guide_release || !guide_idle || (guide_valid && guide_accepting)),
+    .enable(guide_release || !guide_idle || (guide_offered && guide_accepting)),
     .test_enable(scan_en),
     .gated_clk(guide_clk)
   );
 
   dup_clock_gate u_tof_gate (
     .clk(clk),
-    .enable(tof_release || !tof_idle || (tof_valid && tof_accepting)),
+    .enable(tof_release || !tof_idle || (tof_offered && tof_accepting)),
     .test_enable(scan_en),
     .gated_clk(tof_clk)
   );
@@ -73,7 +90,7 @@ module dup_loader
   dup_guide_unit u_guide (
     .clk(guide_clk),
     .rst_n(rst_n),
-    .guide_valid(guide_valid),
+    .guide_valid(guide_offered),
     .guide_kind(guide_kind),
     .guide_data(guide_data),
     .guide_pop(guide_pop),
@@ -94,7 +111,7 @@ module dup_loader
   dup_tof_loader u_tof (
     .clk(tof_clk),
     .rst_n(rst_n),
-    .tof_valid(tof_valid),
+    .tof_valid(tof_offered),
     .tof_kind(tof_kind),
     .tof_data(tof_data),
     .tof_pop(tof_pop),
