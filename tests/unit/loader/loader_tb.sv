@@ -24,6 +24,7 @@ module loader_tb;
   int ready_mode;
   int hand_over_delay;
   bit early_ready;
+  int reset_at;
   int guide_count;
   int tof_count;
   int tile_count;
@@ -174,7 +175,7 @@ module loader_tb;
       if (tile_valid) begin
         report("edge store write while a tile waits for hand-over");
       end
-      if (int'(edge_wr_offset) >= SLOT_OFFSETS) begin
+      if ($isunknown({edge_wr_bank, edge_wr_offset}) || int'(edge_wr_offset) >= SLOT_OFFSETS) begin
         report($sformatf("edge store write at offset %0d outside the slot", edge_wr_offset));
       end else begin
         image[int'(edge_wr_bank) * SLOT_OFFSETS + int'(edge_wr_offset)] = edge_wr_data;
@@ -200,7 +201,7 @@ module loader_tb;
       report($sformatf("tile %0d offered, but only %0d expected", tiles_seen, tile_count));
       return;
     end
-    if (tile_word() != expected) begin
+    if (tile_word() !== expected) begin
       report($sformatf("tile %0d: status %08h lambda %0d sweeps %0d %0d %0d, expected status %08h lambda %0d sweeps %0d %0d %0d",
              tiles_seen, tile_status, tile_lambda_exp, tile_sweeps_coarse, tile_sweeps_middle,
              tile_sweeps_fine, expected[31:0], expected[34:32], expected[45:40], expected[53:48],
@@ -223,6 +224,9 @@ module loader_tb;
 
   always @(posedge clk) begin
     if (rst_n) begin
+      if ($isunknown({guide_pop, tof_pop, edge_wr_valid, tile_valid, loader_busy})) begin
+        report("a control output is unknown after reset");
+      end
       if ((edge_wr_valid || tile_valid) && !loader_busy) begin
         report("loader_busy low with a write or a tile pending");
       end
@@ -230,7 +234,7 @@ module loader_tb;
         check_tile();
         held_tile <= tile_word();
         ready_wait <= int'($urandom_range(hand_over_delay, 0));
-      end else if (tile_valid && tile_word() != held_tile) begin
+      end else if (tile_valid && tile_word() !== held_tile) begin
         report($sformatf("tile %0d: status or configuration changed before hand-over", tiles_seen));
       end else if (!tile_valid && tile_checked) begin
         report($sformatf("tile %0d: tile_valid fell before hand-over", tiles_seen));
@@ -248,6 +252,26 @@ module loader_tb;
           ready_wait <= ready_wait - 1;
         end
       end
+    end
+  end
+
+  // reset
+  // A reset abandons the tile in flight, so the streams start again from
+  // their first entries, and the first entries wait from the first cycle.
+  task automatic restart(int waiting);
+    poison_image();
+    guide_next = 0;
+    tof_next = 0;
+    guide_waiting = waiting < guide_count ? waiting : guide_count;
+    tof_waiting = waiting < tof_count ? waiting : tof_count;
+    tile_ready = early_ready;
+    tiles_seen = 0;
+    tile_checked = 1'b0;
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n && (guide_pop || tof_pop || edge_wr_valid || tile_valid || loader_busy)) begin
+      report("entry taken, write or tile offered, or busy during reset");
     end
   end
 
@@ -274,6 +298,9 @@ module loader_tb;
     if (!$value$plusargs("hand_over_delay=%d", hand_over_delay)) begin
       hand_over_delay = 300;
     end
+    if (!$value$plusargs("reset_at=%d", reset_at)) begin
+      reset_at = -1;
+    end
     if (!$value$plusargs("limit=%d", limit)) begin
       limit = 4000000;
     end
@@ -293,18 +320,11 @@ module loader_tb;
     $readmemh({vectors, "/tiles.hex"}, tile_lines, 0, tile_count - 1);
     $readmemh({vectors, "/words.hex"}, expected_words, 0, tile_count * SLOT_WORDS - 1);
 
-    poison_image();
-    guide_next = 0;
-    guide_waiting = 0;
-    tof_next = 0;
-    tof_waiting = 0;
+    errors = 0;
+    writes = 0;
+    restart(0);
     edge_wr_ready = 1'b0;
     ready_left = 0;
-    tile_ready = early_ready;
-    tiles_seen = 0;
-    tile_checked = 1'b0;
-    writes = 0;
-    errors = 0;
 
     #1 rst_n = 1'b0;
     repeat (8) @(posedge clk);
@@ -314,6 +334,13 @@ module loader_tb;
     while (cycles < limit && !(tiles_seen == tile_count && guide_next == guide_count && tof_next == tof_count && !loader_busy)) begin
       @(posedge clk);
       cycles++;
+      if (cycles == reset_at) begin
+        #1.3 rst_n = 1'b0;
+        restart(16);
+        repeat (8) @(posedge clk);
+        #2.1 rst_n = 1'b1;
+        $display("reset at cycle %0d, streams start again", reset_at);
+      end
     end
 
     if (cycles >= limit) begin

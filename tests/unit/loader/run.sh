@@ -77,6 +77,8 @@ run gaps_stretches pass +vectors="$build/vectors_a" +seed=2 +verilator+seed+2 +g
 run slow_guide_early_ready pass +vectors="$build/vectors_a" +seed=3 +verilator+seed+3 +guide_rate=40 +tof_rate=80 +ready_mode=2 +early_ready
 run slow_tof_late_hand_over pass +vectors="$build/vectors_b" +seed=4 +verilator+seed+4 +guide_rate=100 +tof_rate=5 +ready_mode=1 +hand_over_delay=3000
 run random_ready pass +vectors="$build/vectors_b" +seed=5 +verilator+seed+5 +guide_rate=90 +tof_rate=100 +ready_mode=2
+run reset_mid_tile pass +vectors="$build/vectors_a" +seed=8 +verilator+seed+8 +guide_rate=100 +tof_rate=100 +ready_mode=0 +reset_at=61111
+run reset_mid_write pass +vectors="$build/vectors_b" +seed=9 +verilator+seed+9 +guide_rate=65 +tof_rate=30 +ready_mode=1 +reset_at=30011
 run guide_saturation pass +vectors="$build/vectors_guide_saturation" +seed=6 +verilator+seed+6 +guide_rate=80 +tof_rate=50 +ready_mode=2
 
 # The reference model counts the short close of a packet opened by a header
