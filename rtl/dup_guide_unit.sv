@@ -3,6 +3,7 @@ module dup_guide_unit
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        guide_valid,
   input  logic [2:0]  guide_kind,
   input  logic [31:0] guide_data,
@@ -93,21 +94,28 @@ module dup_guide_unit
   logic [5:0]  s0_x;
   logic [5:0]  s0_y;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        s0_clk;
+
+  dup_clock_gate u_pixel_gate (
+    .clk(clk),
+    .enable(advance && (new_pixel || s0_valid)),
+    .test_enable(scan_en),
+    .gated_clk(s0_clk)
+  );
+
+  always_ff @(posedge s0_clk or negedge rst_n) begin
     if (!rst_n) begin
       s0_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       s0_valid <= new_pixel;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s0_colour <= guide_data[23:0];
-      s0_missing <= padding;
-      s0_x <= next_x;
-      s0_y <= next_y;
-    end
+  always_ff @(posedge s0_clk) begin
+    s0_colour <= guide_data[23:0];
+    s0_missing <= padding;
+    s0_x <= next_x;
+    s0_y <= next_y;
   end
 
   // pyramid levels
@@ -136,6 +144,7 @@ module dup_guide_unit
     ) u_level (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .advance(advance),
       .in_valid(next_valid[level]),
       .in_colour(next_colour[level]),

@@ -90,6 +90,7 @@ module dup_loader
   dup_guide_unit u_guide (
     .clk(guide_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .guide_valid(guide_offered),
     .guide_kind(guide_kind),
     .guide_data(guide_data),
@@ -111,6 +112,7 @@ module dup_loader
   dup_tof_loader u_tof (
     .clk(tof_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .tof_valid(tof_offered),
     .tof_kind(tof_kind),
     .tof_data(tof_data),
@@ -136,6 +138,7 @@ module dup_loader
   dup_loader_write_port u_write_port (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .guide_valid(guide_word_valid),
     .guide_ready(guide_word_ready),
     .guide_bank(guide_word_bank),

@@ -5,6 +5,7 @@ module dup_loader_level
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             advance,
   input  logic             in_valid,
   input  logic [23:0]      in_colour,
@@ -68,18 +69,37 @@ module dup_loader_level
   logic [23:0]            above;
   logic [23:0]            left;
 
+  logic                   row_clk;
+
   assign above = row_above[WIDTH-1];
   assign left = row_above[0];
 
-  always_ff @(posedge clk) begin
-    if (advance && in_valid) begin
-      row_above <= {row_above[WIDTH-2:0], in_colour};
-      above_left <= above;
-    end
+  dup_clock_gate u_row_gate (
+    .clk(clk),
+    .enable(advance && in_valid),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_above <= {row_above[WIDTH-2:0], in_colour};
+    above_left <= above;
   end
 
-  // stage 1: channel differences and 2 x 2 mean
+  // pipeline stages, held together while a completed word has nowhere to go
+  logic                 stage_clk;
   logic                 s1_valid;
+  logic                 s2_valid;
+  logic                 s3_valid;
+
+  dup_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(advance && (in_valid || s1_valid || s2_valid || s3_valid)),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  // stage 1: channel differences and 2 x 2 mean
   logic                 s1_missing;
   logic [5:0]           s1_x;
   logic [5:0]           s1_y;
@@ -94,24 +114,22 @@ module dup_loader_level
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       s1_valid <= in_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s1_missing <= in_missing;
-      s1_x <= in_x;
-      s1_y <= in_y;
-      for (int channel = 0; channel < 3; channel++) begin
-        s1_east_difference[channel] <= absolute_difference(left[8*channel +: 8], in_colour[8*channel +: 8]);
-        s1_south_difference[channel] <= absolute_difference(above[8*channel +: 8], in_colour[8*channel +: 8]);
-        s1_mean[8*channel +: 8] <= mean_sum[channel][9:2];
-      end
+  always_ff @(posedge stage_clk) begin
+    s1_missing <= in_missing;
+    s1_x <= in_x;
+    s1_y <= in_y;
+    for (int channel = 0; channel < 3; channel++) begin
+      s1_east_difference[channel] <= absolute_difference(left[8*channel +: 8], in_colour[8*channel +: 8]);
+      s1_south_difference[channel] <= absolute_difference(above[8*channel +: 8], in_colour[8*channel +: 8]);
+      s1_mean[8*channel +: 8] <= mean_sum[channel][9:2];
     end
   end
 
@@ -122,35 +140,31 @@ module dup_loader_level
   assign out_y = {1'b0, s1_y[5:1]};
 
   // stage 2: distances
-  logic                 s2_valid;
   logic                 s2_missing;
   logic [5:0]           s2_x;
   logic [5:0]           s2_y;
   logic [9:0]           s2_east_distance;
   logic [9:0]           s2_south_distance;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       s2_valid <= s1_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s2_missing <= s1_missing;
-      s2_x <= s1_x;
-      s2_y <= s1_y;
-      s2_east_distance <= 10'(s1_east_difference[0]) + 10'(s1_east_difference[1]) + 10'(s1_east_difference[2]);
-      s2_south_distance <= 10'(s1_south_difference[0]) + 10'(s1_south_difference[1]) + 10'(s1_south_difference[2]);
-    end
+  always_ff @(posedge stage_clk) begin
+    s2_missing <= s1_missing;
+    s2_x <= s1_x;
+    s2_y <= s1_y;
+    s2_east_distance <= 10'(s1_east_difference[0]) + 10'(s1_east_difference[1]) + 10'(s1_east_difference[2]);
+    s2_south_distance <= 10'(s1_south_difference[0]) + 10'(s1_south_difference[1]) + 10'(s1_south_difference[2]);
   end
 
   // stage 3: codes and word positions
   // An edge that touches a missing pixel is uncoupled. Pixels go missing in
   // raster order, so the current pixel decides for both of its edges.
-  logic                 s3_valid;
   logic [5:0]           s3_x;
   logic [5:0]           s3_y;
   logic [3:0]           s3_east_code;
@@ -172,26 +186,24 @@ module dup_loader_level
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       s3_valid <= s2_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s3_x <= s2_x;
-      s3_y <= s2_y;
-      s3_east_code <= s2_missing ? CODE_UNCOUPLED : edge_code(s2_east_distance);
-      s3_south_code <= s2_missing ? CODE_UNCOUPLED : edge_code(s2_south_distance);
-      s3_east_shift <= s2_x != 6'd0;
-      s3_east_last <= s2_x == 6'(WIDTH - 1);
-      s3_east_done <= east_done_next;
-      s3_south_shift <= s2_y != 6'd0;
-      s3_south_done <= south_done_next;
-    end
+  always_ff @(posedge stage_clk) begin
+    s3_x <= s2_x;
+    s3_y <= s2_y;
+    s3_east_code <= s2_missing ? CODE_UNCOUPLED : edge_code(s2_east_distance);
+    s3_south_code <= s2_missing ? CODE_UNCOUPLED : edge_code(s2_south_distance);
+    s3_east_shift <= s2_x != 6'd0;
+    s3_east_last <= s2_x == 6'(WIDTH - 1);
+    s3_east_done <= east_done_next;
+    s3_south_shift <= s2_y != 6'd0;
+    s3_south_done <= south_done_next;
   end
 
   assign busy = s1_valid || s2_valid || s3_valid || word_valid != 3'd0;
@@ -216,10 +228,17 @@ module dup_loader_level
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (east_step) begin
-      east_word <= east_word_next[63:4];
-    end
+  logic        east_clk;
+
+  dup_clock_gate u_east_gate (
+    .clk(clk),
+    .enable(east_step),
+    .test_enable(scan_en),
+    .gated_clk(east_clk)
+  );
+
+  always_ff @(posedge east_clk) begin
+    east_word <= east_word_next[63:4];
   end
 
   // south words
@@ -256,10 +275,23 @@ module dup_loader_level
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (south_step) begin
-      south_word <= south_word_next;
+  for (genvar half = 0; half < 2; half++) begin : g_south
+    logic half_clk;
+
+    dup_clock_gate u_half_gate (
+      .clk(clk),
+      .enable(south_step && south_target == 1'(half)),
+      .test_enable(scan_en),
+      .gated_clk(half_clk)
+    );
+
+    logic [63:0] half_word;
+
+    always_ff @(posedge half_clk) begin
+      half_word <= {s3_south_code, half_word[63:4]};
     end
+
+    assign south_word[half] = half_word;
   end
 
   // word addresses within the slot
@@ -312,20 +344,44 @@ module dup_loader_level
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int word = 0; word < 3; word++) begin
-      if (load[word]) begin
-        word_bank[word] <= bank_next[word];
-        word_offset[word] <= offset_next[word];
-      end
-    end
-    if (load[0]) begin
-      word_data[0] <= east_word_next;
-    end
-    if (load[1]) begin
-      word_data[1] <= south_complete[0];
-      word_data[2] <= south_complete[1];
-    end
+  logic east_load_clk;
+  logic south_load_clk;
+
+  dup_clock_gate u_east_load_gate (
+    .clk(clk),
+    .enable(load[0]),
+    .test_enable(scan_en),
+    .gated_clk(east_load_clk)
+  );
+
+  dup_clock_gate u_south_load_gate (
+    .clk(clk),
+    .enable(load[1]),
+    .test_enable(scan_en),
+    .gated_clk(south_load_clk)
+  );
+
+  logic [63:0]      east_hold_data;
+  logic [1:0]       east_hold_bank;
+  logic [6:0]       east_hold_offset;
+  logic [1:0][63:0] south_hold_data;
+  logic [1:0][1:0]  south_hold_bank;
+  logic [1:0][6:0]  south_hold_offset;
+
+  always_ff @(posedge east_load_clk) begin
+    east_hold_bank <= bank_next[0];
+    east_hold_offset <= offset_next[0];
+    east_hold_data <= east_word_next;
   end
+
+  always_ff @(posedge south_load_clk) begin
+    south_hold_bank <= bank_next[2:1];
+    south_hold_offset <= offset_next[2:1];
+    south_hold_data <= south_complete;
+  end
+
+  assign word_data = {south_hold_data, east_hold_data};
+  assign word_bank = {south_hold_bank, east_hold_bank};
+  assign word_offset = {south_hold_offset, east_hold_offset};
 
 endmodule

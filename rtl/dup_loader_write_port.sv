@@ -3,6 +3,7 @@ module dup_loader_write_port
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        guide_valid,
   output logic        guide_ready,
   input  logic [1:0]  guide_bank,
@@ -47,17 +48,24 @@ module dup_loader_write_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      if (pick_tof) begin
-        edge_wr_bank <= tof_bank;
-        edge_wr_offset <= tof_offset;
-        edge_wr_data <= tof_data;
-      end else begin
-        edge_wr_bank <= guide_bank;
-        edge_wr_offset <= guide_offset;
-        edge_wr_data <= guide_data;
-      end
+  logic word_clk;
+
+  dup_clock_gate u_word_gate (
+    .clk(clk),
+    .enable(take),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (pick_tof) begin
+      edge_wr_bank <= tof_bank;
+      edge_wr_offset <= tof_offset;
+      edge_wr_data <= tof_data;
+    end else begin
+      edge_wr_bank <= guide_bank;
+      edge_wr_offset <= guide_offset;
+      edge_wr_data <= guide_data;
     end
   end
 

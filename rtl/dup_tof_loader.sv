@@ -3,6 +3,7 @@ module dup_tof_loader
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        tof_valid,
   input  logic [2:0]  tof_kind,
   input  logic [31:0] tof_data,
@@ -92,10 +93,25 @@ module dup_tof_loader
   assign sample = padding ? 24'd0 : tof_data[23:0];
   assign complete_word = new_sample && count[0];
 
-  always_ff @(posedge clk) begin
-    if (new_sample && !count[0]) begin
-      low_sample <= sample;
-    end
+  logic        low_clk;
+  logic        word_clk;
+
+  dup_clock_gate u_low_gate (
+    .clk(clk),
+    .enable(new_sample && !count[0]),
+    .test_enable(scan_en),
+    .gated_clk(low_clk)
+  );
+
+  dup_clock_gate u_word_gate (
+    .clk(clk),
+    .enable(complete_word),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_sample <= sample;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -108,12 +124,10 @@ module dup_tof_loader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (complete_word) begin
-      word_data <= {8'd0, sample, 8'd0, low_sample};
-      word_bank <= count[2:1];
-      word_offset <= 7'd105 + 7'(count[7:3]);
-    end
+  always_ff @(posedge word_clk) begin
+    word_data <= {8'd0, sample, 8'd0, low_sample};
+    word_bank <= count[2:1];
+    word_offset <= 7'd105 + 7'(count[7:3]);
   end
 
   assign idle = !padding && !word_valid;
