@@ -86,7 +86,7 @@ module dup_guide_unit
   end
 
   // pixel register
-  // Padding pixels reuse whatever the data bus holds, because only their
+  // padding pixels reuse whatever the data bus holds, because only their
   // missing flag is ever used.
   logic        s0_valid;
   logic [23:0] s0_colour;
@@ -169,7 +169,7 @@ module dup_guide_unit
   assign advance = level_conflict == 3'd0;
 
   // last-row south words
-  // The south codes of the last fine and middle rows are always 15, so those
+  // the south codes of the last fine and middle rows are always 15, so those
   // six words are written once for each packet, from its first pixel on.
   logic [2:0]  constant_left;
   logic [1:0]  constant_bank;

@@ -55,7 +55,7 @@ module dup_loader
   logic        tof_idle;
   logic        tof_error;
 
-  // Entries are taken only from the cycle after the reset ends, so that no
+  // entries are taken only from the cycle after the reset ends, so that no
   // entry leaves a buffer while the loader is held in reset.
   logic running;
   logic guide_offered;

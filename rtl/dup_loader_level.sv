@@ -39,7 +39,7 @@ module dup_loader_level
     return result;
   endfunction
 
-  // Distances stay below 3 * 255 = 765, so the half-octave index is at most
+  // distances stay below 3 * 255 = 765, so the half-octave index is at most
   // 18 and the code needs no upper clamp.
   function automatic logic [3:0] edge_code(input logic [9:0] distance);
     logic [3:0] leading;
@@ -163,8 +163,8 @@ module dup_loader_level
   end
 
   // stage 3: codes and word positions
-  // An edge that touches a missing pixel is uncoupled. Pixels go missing in
-  // raster order, so the current pixel decides for both of its edges.
+  // an edge that touches a missing pixel is uncoupled, and because pixels go
+  // missing in raster order the current pixel decides for both of its edges
   logic [5:0]           s3_x;
   logic [5:0]           s3_y;
   logic [3:0]           s3_east_code;
@@ -210,7 +210,7 @@ module dup_loader_level
   assign conflict = s3_valid && ((s3_east_done && word_valid[0]) || (s3_south_done && word_valid[2:1] != 2'd0));
 
   // east words
-  // The last column has no east neighbour, so its code 15 goes in behind the
+  // the last column has no east neighbour, so its code 15 goes in behind the
   // code of the column before it.
   logic        east_step;
   logic [59:0] east_word;
@@ -242,9 +242,8 @@ module dup_loader_level
   end
 
   // south words
-  // Fine and middle rows split their codes by column parity. Coarse words
-  // hold the codes of one colour from a pair of rows, and the last pair has
-  // only one row of codes, so its upper half is filled with code 15.
+  // a coarse word holds one colour from a pair of rows, and the last pair has
+  // only one row of codes, so the upper half of its words is filled with 15
   logic        south_step;
   logic [5:0]  south_row;
   logic        south_target;

@@ -21,7 +21,7 @@ module dup_loader_write_port
   output logic [63:0] edge_wr_data
 );
 
-  // The two sources take turns whenever both have a word, so neither stream
+  // the two sources take turns whenever both have a word, so neither stream
   // can hold the other off.
   logic prefer_tof;
   logic open_slot;

@@ -18,7 +18,7 @@ module dup_tile_pairing
 );
 
   // index comparison
-  // At a distance of exactly 128 neither index is older, and the guide
+  // at a distance of exactly 128 neither index is older, and the guide
   // packet is the one discarded.
   logic       decide;
   logic [7:0] distance;

@@ -37,7 +37,7 @@ module dup_tof_loader
   logic       close_short;
   logic       write_config;
 
-  // A sample that completes a word waits while the previous word is still
+  // a sample that completes a word waits while the previous word is still
   // held, so the check uses only registered state.
   assign accepting = !packet_closed && !padding;
   assign take_entry = tof_valid && accepting && !(word_valid && count[0]);
