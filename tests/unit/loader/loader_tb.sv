@@ -86,7 +86,7 @@ module loader_tb;
   );
 
   // input buffers
-  // An entry becomes visible after a random arrival, and valid never falls
+  // an entry becomes visible after a random arrival, and valid never falls
   // while an entry waits, as with a real buffer.
   int guide_next;
   int guide_waiting;
@@ -137,7 +137,7 @@ module loader_tb;
   end
 
   // edge write port
-  // Ready comes in stretches, long low ones standing for half-sweeps.
+  // ready comes in stretches, long low ones standing for half-sweeps.
   int ready_left;
 
   always @(posedge clk) begin
@@ -256,7 +256,7 @@ module loader_tb;
   end
 
   // reset
-  // A reset abandons the tile in flight, so the streams start again from
+  // a reset abandons the tile in flight, so the streams start again from
   // their first entries, and the first entries wait from the first cycle.
   task automatic restart(int waiting);
     poison_image();

@@ -45,8 +45,8 @@ if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -
   exit 1
 fi
 
-# A run passes when its last line is BENCH PASS. A listed miss must still
-# fail, so that the list is kept up to date.
+# a run passes when its last line is BENCH PASS, and a listed miss must still
+# fail so that the list is kept up to date
 run() {
   name=$1
   expect=$2
@@ -81,9 +81,9 @@ run reset_mid_tile pass +vectors="$build/vectors_a" +seed=8 +verilator+seed+8 +g
 run reset_mid_write pass +vectors="$build/vectors_b" +seed=9 +verilator+seed+9 +guide_rate=65 +tof_rate=30 +ready_mode=1 +reset_at=30011
 run guide_saturation pass +vectors="$build/vectors_guide_saturation" +seed=6 +verilator+seed+6 +guide_rate=80 +tof_rate=50 +ready_mode=2
 
-# The reference model counts the short close of a packet opened by a header
-# with tlast in the tile before it, because both closes share one beat. The
-# loader counts it in its own tile, since the header waits for the hand-over.
+# the reference model counts the short close of a packet opened by a header
+# with tlast in the tile before it, because both closes share one beat, while
+# the loader counts it in its own tile since the header waits for the hand-over
 run header_tlast fail +vectors="$build/vectors_header_tlast" +seed=7 +verilator+seed+7 +guide_rate=70 +tof_rate=50 +ready_mode=1
 
 if [ "$failed" -ne 0 ]; then
