@@ -262,6 +262,6 @@ module dup_guide_unit
     end
   end
 
-  assign idle = !s0_valid && level_busy == 3'd0 && constant_left == 3'd0;
+  assign idle = !padding && !s0_valid && level_busy == 3'd0 && constant_left == 3'd0;
 
 endmodule
