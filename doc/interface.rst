@@ -206,12 +206,14 @@ The status packet is one beat with ``tuser`` and ``tlast`` high.
    * - 31:24
      - packets discarded by tile pairing, saturating at 255
 
-The counts cover the events seen from the hand-over of the previous solved tile
-to the hand-over of this one. An event is seen when the beat that shows it
-leaves the input buffer, so the extra beats of a long packet may count in the
-status of the next tile. Over a stream, the counts of all status packets add
-up to the events seen before the last hand-over; events after it are reported
-with the next tile.
+A stream whose packet has ended takes no further beat until that packet is
+paired or discarded. An error is therefore counted in the status of the first
+solved tile whose packet on the same stream ends with or after the beat that
+shows the error, so the extra beats of a long packet count with the next tile.
+A discarded packet is counted in the status of the next tile that is paired.
+The empty packet of a ToF header with ``tlast`` that closes an open packet
+counts its short error with its own tile. Events after the last solved tile of
+a stream are reported with the next one.
 
 Tiles are delivered in the order in which they were paired. ``depth_tvalid``
 may fall between beats, and ``depth_tdata``, ``tlast`` and ``tuser`` hold while

@@ -128,6 +128,7 @@ into the guide or ToF buffer. An entry is a 3-bit kind and 32 bits of data.
      - ``ERROR``
      - one ToF error (reserved kind, unknown register, long packet, stray sample)
 
+``HEADER`` and ``CONFIG`` entries carry the whole beat as it arrived.
 An open packet that ends by ``CLOSE_SHORT`` because of a new header is
 followed by the ``HEADER`` entry of that header. A header with ``tlast`` gives
 ``HEADER`` then ``CLOSE_SHORT``. A reserved beat or unknown register with

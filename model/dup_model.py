@@ -401,8 +401,9 @@ def tof_packets(beats):
             packet = {"index": tdata & 255, "samples": [], "end": None}
             header_seen = True
             long_pending = False
+            # the empty packet of a header with tlast counts with its own tile
             if tlast:
-                close(position, True)
+                close(position + 0.5, True)
 
         elif kind == 2:
             register = (tdata >> 24) & 15
