@@ -50,10 +50,11 @@ module dup_fab_guide
     end
   end
 
-  // a beat that writes nothing moves on also while the solver side is held
+  // while the solver side is held every beat is framed and dropped, so that
+  // beats taken before tready fell leave with their packet
   assign entry_valid = beat_valid && has_entry && run;
   assign entry = {kind, in_trailing ? 32'd0 : beat_data};
-  assign beat_pop = beat_valid && (!has_entry || (run && entry_ready));
+  assign beat_pop = beat_valid && (!has_entry || !run || entry_ready);
 
   // packet state, cleared only by the fabric reset
   always_ff @(posedge clk or negedge rst_n) begin
@@ -67,7 +68,7 @@ module dup_fab_guide
     end else begin
       if (beat_pop) begin
         if (in_trailing) begin
-          trailing_counted <= 1'b1;
+          trailing_counted <= trailing_counted || run;
           if (beat_last) begin
             trailing <= 1'b0;
           end
@@ -93,7 +94,7 @@ module dup_fab_guide
       // the rest of a packet that a core reset cut is dropped
       if (beat_pop && !in_trailing && closes) begin
         discard <= 1'b0;
-      end else if (!run && open) begin
+      end else if (!run && (open || (beat_pop && !in_trailing))) begin
         discard <= 1'b1;
       end
     end

@@ -35,6 +35,7 @@ module dup_fab_tof
   logic [1:0] entries;
   logic       last_step;
   logic       writes;
+  logic       closes;
 
   // a beat gives up to three entries: the close of the open packet, its own
   // entry, and the close that its tlast makes
@@ -92,9 +93,11 @@ module dup_fab_tof
     end
   end
 
+  // while the solver side is held every beat is framed and dropped
   assign entry_valid = beat_valid && entries != 2'd0 && run;
   assign writes = entry_valid && entry_ready;
-  assign beat_pop = beat_valid && (entries == 2'd0 || (writes && last_step));
+  assign beat_pop = beat_valid && (entries == 2'd0 || !run || (writes && last_step));
+  assign closes = beat_kind == BEAT_SAMPLE ? open && (at_end || beat_last) : beat_last && (open || beat_kind == BEAT_HEADER);
 
   // packet state, cleared only by the fabric reset
   always_ff @(posedge clk or negedge rst_n) begin
@@ -113,37 +116,32 @@ module dup_fab_tof
         step <= step + 2'd1;
       end
 
+      if (beat_pop && beat_kind == BEAT_HEADER) begin
+        header_seen <= 1'b1;
+        long_armed <= 1'b0;
+      end else if (beat_pop && beat_kind == BEAT_SAMPLE && closes) begin
+        long_armed <= at_end;
+      end else if (beat_pop && beat_kind == BEAT_SAMPLE && !open && run) begin
+        long_armed <= 1'b0;
+      end
+
       if (beat_pop) begin
-        case (beat_kind)
-          BEAT_SAMPLE: begin
-            if (open) begin
-              if (at_end || beat_last) begin
-                open <= 1'b0;
-                count <= '0;
-                discard <= 1'b0;
-                long_armed <= at_end;
-              end else begin
-                count <= count + 8'd1;
-              end
-            end else if (header_seen) begin
-              long_armed <= 1'b0;
-            end
-          end
-          BEAT_HEADER: begin
-            open <= !beat_last;
-            count <= '0;
-            discard <= 1'b0;
-            header_seen <= 1'b1;
-            long_armed <= 1'b0;
-          end
-          default: begin
-            if (beat_last && open) begin
-              open <= 1'b0;
-              count <= '0;
-              discard <= 1'b0;
-            end
-          end
-        endcase
+        if (closes) begin
+          open <= 1'b0;
+          count <= '0;
+        end else if (beat_kind == BEAT_HEADER) begin
+          open <= 1'b1;
+          count <= '0;
+        end else if (open && beat_kind == BEAT_SAMPLE) begin
+          count <= count + 8'd1;
+        end
+      end
+
+      // the rest of a packet that a core reset cut is dropped
+      if (beat_pop && closes) begin
+        discard <= 1'b0;
+      end else if (beat_pop && beat_kind == BEAT_HEADER) begin
+        discard <= !run;
       end else if (!run && open) begin
         discard <= 1'b1;
       end

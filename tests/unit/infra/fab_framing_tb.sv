@@ -85,11 +85,13 @@ module fab_framing_tb;
   int        guide_count = 0;
   bit [7:0]  guide_index = 0;
 
-  function automatic void guide_model(beat_t beat);
+  function automatic void guide_model(beat_t beat, bit running);
     bit [7:0] index = beat.data[31:24];
     if (guide_trailing) begin
       if (index == guide_index) begin
-        if (!guide_trailing_counted) begin
+        if (!running) begin
+          note("guide long packet beat dropped in hold");
+        end else if (!guide_trailing_counted) begin
           guide_expected.push_back({GUIDE_ERROR, 32'd0});
           guide_trailing_counted = 1;
           note("guide long packet error");
@@ -109,8 +111,14 @@ module fab_framing_tb;
       guide_open = 1;
       guide_count = 0;
       guide_index = index;
+      if (!running) begin
+        note("guide packet opened in hold");
+      end
     end else if (index != guide_index) begin
       note("guide later index ignored");
+    end
+    if (!running) begin
+      guide_discard = 1;
     end
     guide_count++;
     if (guide_count == GUIDE_BEATS) begin
@@ -155,8 +163,45 @@ module fab_framing_tb;
     tof_discard = 0;
   endfunction
 
-  function automatic void tof_model(beat_t beat);
+  // a beat framed while the solver side is held writes nothing
+  function automatic void tof_held_beat(beat_t beat);
+    case (beat.data[31:30])
+      2'b00: begin
+        if (tof_open) begin
+          tof_discard = 1;
+          tof_count++;
+          if (tof_count == SAMPLES) begin
+            tof_close();
+            tof_long_armed = 1;
+          end else if (beat.last) begin
+            tof_close();
+          end
+        end
+        note("tof sample dropped in hold");
+      end
+      2'b01: begin
+        tof_open = !beat.last;
+        tof_discard = !beat.last;
+        tof_count = 0;
+        tof_header_seen = 1;
+        tof_long_armed = 0;
+        note("tof packet opened in hold");
+      end
+      default: begin
+        if (beat.last && tof_open) begin
+          tof_close();
+        end
+        note("tof configuration or reserved beat dropped in hold");
+      end
+    endcase
+  endfunction
+
+  function automatic void tof_model(beat_t beat, bit running);
     bit [1:0] kind = beat.data[31:30];
+    if (!running) begin
+      tof_held_beat(beat);
+      return;
+    end
     case (kind)
       2'b00: begin
         if (tof_open) begin
@@ -290,6 +335,9 @@ module fab_framing_tb;
       tof_plan.push_back(configuration(4'($urandom_range(3)), 1'b0));
     end
     for (int beat = 0; beat < samples; beat++) begin
+      if ($urandom_range(99) == 0) begin
+        tof_plan.push_back($urandom_range(3) == 0 ? reserved(1'b0) : configuration(4'($urandom_range(3)), 1'b0));
+      end
       tof_plan.push_back(sample(last && beat == samples - 1));
     end
   endfunction
@@ -317,7 +365,7 @@ module fab_framing_tb;
       if (choice < 4) begin
         guide_packet(index, GUIDE_BEATS, 1'($urandom), 0, 0, 0);
       end else if (choice < 7) begin
-        guide_packet(index, $urandom_range(GUIDE_BEATS - 1, 1), 1, 0, 0, 0);
+        guide_packet(index, $urandom_range(1) != 0 ? $urandom_range(64, 2) : $urandom_range(GUIDE_BEATS - 1, 2), 1, 0, 0, 0);
       end else begin
         guide_packet(index, GUIDE_BEATS, 0, $urandom_range(40, 1), index, 1'($urandom));
       end
@@ -431,10 +479,14 @@ module fab_framing_tb;
     @(posedge rst_n);
     repeat (3) @(negedge clk);
     run <= 1'b1;
+    repeat (2000) @(negedge clk);
     forever begin
       @(negedge clk);
-      // also cut a beat between its entries now and then
-      if (run && ($urandom_range(9999) < hold_rate || (dut.u_tof_framing.step != 2'd0 && $urandom_range(3) == 0))) begin
+      // also cut a ToF beat between its entries, and a guide packet at its start
+      if (run && ($urandom_range(9999) < hold_rate
+                  || (dut.u_tof_framing.step != 2'd0 && $urandom_range(3) == 0)
+                  || (cycle > 40000 && !dut.u_guide_framing.open && dut.u_guide_port.count != 3'd0
+                      && $urandom_range(7) == 0))) begin
         run <= 1'b0;
         repeat ($urandom_range(40, 1)) @(negedge clk);
         run <= 1'b1;
@@ -514,7 +566,7 @@ module fab_framing_tb;
           errors++;
           $display("cycle %0d: guide beat taken that was never accepted", cycle);
         end else begin
-          guide_model(guide_accepted.pop_front());
+          guide_model(guide_accepted.pop_front(), run);
         end
       end
       if (dut.u_tof_framing.beat_pop) begin
@@ -522,7 +574,7 @@ module fab_framing_tb;
           errors++;
           $display("cycle %0d: ToF beat taken that was never accepted", cycle);
         end else begin
-          tof_model(tof_accepted.pop_front());
+          tof_model(tof_accepted.pop_front(), run);
         end
       end
       compare("guide", guide_expected, guide_actual);
@@ -542,7 +594,8 @@ module fab_framing_tb;
     "tof tlast on header", "tof configuration in packet", "tof configuration outside packet",
     "tof unknown register", "tof reserved kind", "tof tlast on configuration", "tof tlast on reserved",
     "tof hold in packet", "tof discarded sample", "tof discarded configuration or reserved beat",
-    "tof header ends discard", "tof discard to tlast", "tof entries of a cut beat dropped"
+    "tof header ends discard", "tof discard to tlast", "tof entries of a cut beat dropped",
+    "guide packet opened in hold", "tof packet opened in hold", "tof sample dropped in hold"
   };
 
   initial begin
