@@ -81,10 +81,7 @@ run reset_mid_tile pass +vectors="$build/vectors_a" +seed=8 +verilator+seed+8 +g
 run reset_mid_write pass +vectors="$build/vectors_b" +seed=9 +verilator+seed+9 +guide_rate=65 +tof_rate=30 +ready_mode=1 +reset_at=30011
 run guide_saturation pass +vectors="$build/vectors_guide_saturation" +seed=6 +verilator+seed+6 +guide_rate=80 +tof_rate=50 +ready_mode=2
 
-# the reference model counts the short close of a packet opened by a header
-# with tlast in the tile before it, because both closes share one beat, while
-# the loader counts it in its own tile since the header waits for the hand-over
-run header_tlast fail +vectors="$build/vectors_header_tlast" +seed=7 +verilator+seed+7 +guide_rate=70 +tof_rate=50 +ready_mode=1
+run header_tlast pass +vectors="$build/vectors_header_tlast" +seed=7 +verilator+seed+7 +guide_rate=70 +tof_rate=50 +ready_mode=1
 
 if [ "$failed" -ne 0 ]; then
   echo "LOADER UNIT FAIL"
