@@ -35,7 +35,7 @@ $(BUILD)/obj/Vsolver_tb: $(RTL) $(BENCH)
 	$(VERILATOR) --binary --timing --assert -j 4 --top-module solver_tb -Mdir $(BUILD)/obj $(MODELS) $(RTL) $(BENCH)
 
 lint:
-	verilator --lint-only -Wall -DFUNCTIONAL --top-module dup_solver $(CURDIR)/lint.vlt $(MODELS) $(RTL)
+	verilator --lint-only -Wall -Wno-SPECIFYIGN -DFUNCTIONAL --timescale 1ns/1ps --top-module dup_solver $(CURDIR)/lint.vlt $(MODELS) $(RTL)
 
 clean:
 	rm -rf $(BUILD)
