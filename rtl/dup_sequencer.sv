@@ -96,6 +96,9 @@ module dup_sequencer
   localparam int SAMPLE_RECORDS = SAMPLES / 8;
   localparam int PROLONG_MIDDLE_RECORDS = 2 + 4 * COARSE_HEIGHT;
   localparam int PROLONG_FINE_RECORDS = 2 + 8 * MIDDLE_HEIGHT;
+  // Up to eight loader writes are let through between half-sweeps. Fewer held
+  // the guide input off through most of the fine level, more lengthened the solve.
+  localparam int FLUSH_LIMIT = 8;
   localparam int FIRST_DRAIN_ROW = BORDER;
   localparam int LAST_DRAIN_ROW = FINE_HEIGHT - BORDER - 1;
 
@@ -433,8 +436,8 @@ module dup_sequencer
   logic       in_half_next;
   logic [6:0] period;
   logic [6:0] period_next;
-  logic       gap_flushed;
-  logic       gap_flushed_next;
+  logic [4:0] gap_flushes;
+  logic [4:0] gap_flushes_next;
   logic       gap_drained;
   logic       gap_drained_next;
   logic [4:0] raw_wait;
@@ -481,7 +484,7 @@ module dup_sequencer
     half_next = half;
     in_half_next = in_half;
     period_next = period == '0 ? '0 : period - 7'd1;
-    gap_flushed_next = gap_flushed;
+    gap_flushes_next = gap_flushes;
     gap_drained_next = gap_drained;
     drain_pending_next = drain_pending;
     drain_active_next = drain_active;
@@ -563,7 +566,7 @@ module dup_sequencer
               start = raw_wait == '0;
             end else begin
               start = period == '0 && !(drain_start && !gap_drained)
-                   && !((write_pending || edge_wr_valid) && !gap_flushed);
+                   && !((write_pending || edge_wr_valid) && gap_flushes < 5'(FLUSH_LIMIT));
             end
             if (start) begin
               record_next = '{kind: KIND_SWEEP, level: level, colour: running && !half[0], index: 8'd0};
@@ -572,7 +575,7 @@ module dup_sequencer
               in_half_next = 1'b1;
               index_next = 8'd1;
               period_next = spacing - 7'd1;
-              gap_flushed_next = 1'b0;
+              gap_flushes_next = '0;
               gap_drained_next = 1'b0;
             end
           end
@@ -617,8 +620,8 @@ module dup_sequencer
 
     // the write buffer drains between half-sweeps
     flush_next = write_pending && record_next.kind != KIND_SWEEP && record_next.kind != KIND_SAMPLE;
-    if (flush_next) begin
-      gap_flushed_next = 1'b1;
+    if (flush_next && gap_flushes != 5'(FLUSH_LIMIT)) begin
+      gap_flushes_next = gap_flushes + 5'd1;
     end
   end
 
@@ -644,7 +647,7 @@ module dup_sequencer
       half <= '0;
       in_half <= 1'b0;
       period <= '0;
-      gap_flushed <= 1'b0;
+      gap_flushes <= '0;
       gap_drained <= 1'b0;
       raw_wait <= '0;
       pipe_wait <= '0;
@@ -667,7 +670,7 @@ module dup_sequencer
       half <= half_next;
       in_half <= in_half_next;
       period <= period_next;
-      gap_flushed <= gap_flushed_next;
+      gap_flushes <= gap_flushes_next;
       gap_drained <= gap_drained_next;
       raw_wait <= raw_wait_next;
       pipe_wait <= pipe_wait_next;
