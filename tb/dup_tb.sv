@@ -9,9 +9,9 @@ module dup_tb;
   localparam realtime RESET_MIN = 80.0;
 
   localparam int GUIDE_SIZE = 65536;
-  localparam int TOF_SIZE = 16384;
-  localparam int DEPTH_SIZE = 65536;
-  localparam int TILE_SIZE = 64;
+  localparam int TOF_SIZE = 32768;
+  localparam int DEPTH_SIZE = 131072;
+  localparam int TILE_SIZE = 128;
   localparam int TILE_BEATS = 897;
 
   localparam int HOLD = 1;
@@ -19,8 +19,9 @@ module dup_tb;
   localparam int LOCKSTEP = 4;
   localparam int BARRIER = 8;
 
-  // a core reset reaches the stream side through a synchroniser
-  localparam int CORE_RESET_EDGES = 3;
+  // the interface gives no bound on how soon a core reset closes the ports;
+  // four fab_clk edges cover its synchroniser and two register stages
+  localparam int CORE_RESET_EDGES = 4;
   localparam int READY_EDGES = 16;
   localparam int WATCHDOG_EDGES = 30000;
   localparam int TAIL_EDGES = 3000;
@@ -555,8 +556,16 @@ module dup_tb;
     stall_permille = 0;
     ready_percent = 10;
     gap_percent = 60;
-    wait_depth(2, 600);
+    wait_depth(3, 0);
+    ready_percent = 70;
+    stall_permille = 1;
+    stall_edges = 6000;
+    gap_percent = 10;
+    long_gap_permille = 0;
+    wait_depth(4, 0);
     ready_percent = 100;
+    stall_permille = 0;
+    gap_percent = 0;
   endtask
 
   task automatic run_reset_core();
@@ -587,19 +596,19 @@ module dup_tb;
     int boundary;
     int length;
     int offset;
-    for (int step = 0; step < 12; step++) begin
+    for (int step = 0; step < 36; step++) begin
       boundary = 3 * step + 1;
       length = guide_start(boundary + 1) - guide_start(boundary);
-      if (step < 8) begin
-        offset = step - 4;
-        if (offset < 0) begin
-          wait_guide(boundary, length + offset);
+      offset = step / 3;
+      if (offset < 8) begin
+        if (offset < 4) begin
+          wait_guide(boundary, length + offset - 4);
         end else begin
           wait_guide(boundary, length);
-          wait_edges(offset);
+          wait_edges(offset - 4);
         end
       end else begin
-        wait_depth(boundary, TILE_BEATS - 2 + (step - 8));
+        wait_depth(boundary, TILE_BEATS - 10 + offset);
       end
       apply_reset(step % 3 != 1, step % 3 != 0, RESET_MIN);
     end
@@ -629,11 +638,14 @@ module dup_tb;
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
     core_reset_edge = fab_edges;
+
+    // A register behind a reset synchroniser may start with its reset already
+    // low, and then simulation resets it only at its first clock edge, so the
+    // ports are judged from the first fab_clk edge on.
+    @(posedge fab_clk);
     #(0.1);
     checking = 1'b1;
-    if (guide_tready || tof_tready || depth_tvalid)
-      error("fab_rst_n fell but tready or depth_tvalid did not fall at once");
-    #(first_reset - 0.1);
+    #(first_reset - FAB_FIRST_EDGE + 0.1);
     core_rst_n = 1'b1;
     fab_rst_n = 1'b1;
     force_valid = 1'b1;

@@ -8,11 +8,9 @@ and a last row with the totals. A tile is the stretch of both streams that ends
 with the packets of one solved tile.
 
 Flags pace the streams in the testbench. HOLD keeps a tile back until every
-earlier tile has been delivered; it is set wherever a tile holds an error or a
-discarded packet, since only then is the event known to be seen after the
-previous hand-over. RESUME marks where the streams restart after a reset,
-LOCKSTEP keeps a ToF packet back until its guide packet has begun, and BARRIER
-lets the streams into a tile only through a reset.
+earlier tile has been delivered, RESUME marks where the streams restart after a
+reset, LOCKSTEP keeps a ToF packet back until its guide packet has begun, and
+BARRIER lets the streams into a tile only through a reset.
 """
 
 import argparse
@@ -296,8 +294,8 @@ class Run:
     def expected(self):
         if self.standalone:
             return self.expected_standalone()
-        guide, _, guide_errors = model.guide_packets(self.guide)
-        tof, _, tof_errors = model.tof_packets(self.tof)
+        guide, _, _ = model.guide_packets(self.guide)
+        tof, _, _ = model.tof_packets(self.tof)
         paired, _ = model.pair_tiles(guide, tof)
         output, totals = model.run_streams(self.guide, self.tof)
         check(len(paired) == len(self.tiles),
@@ -306,17 +304,13 @@ class Run:
         check(not any(unreported.values()), "%s: events after the last tile: %r" % (self.name, unreported))
 
         starts = []
-        guide_start = tof_start = 0
         flags = []
-        for number, ((guide_packet, tof_packet, discards), (_, _, own, _)) in enumerate(zip(paired, self.tiles)):
-            guide_end = guide_packet["end"] + 1
-            tof_end = tof_packet["end"] + 1
-            events = (discards
-                      + sum(guide_start <= p < guide_end for p in guide_errors)
-                      + sum(tof_start <= p < tof_end for p in tof_errors))
+        guide_start = tof_start = 0
+        for (guide_packet, tof_packet, _), (_, _, own, _) in zip(paired, self.tiles):
             starts.append((guide_start, tof_start))
-            flags.append(own | (HOLD if events and number else 0))
-            guide_start, tof_start = guide_end, tof_end
+            flags.append(own)
+            guide_start = int(guide_packet["end"]) + 1
+            tof_start = int(tof_packet["end"]) + 1
         return output, starts, flags
 
     def expected_standalone(self):
@@ -395,7 +389,7 @@ def workload():
 
 def stalls():
     run = Run("stalls", 12)
-    for number, kind in enumerate(("objects", "texture", "gradient")):
+    for number, kind in enumerate(("objects", "texture", "gradient", "missing", "border")):
         colours, samples = scene(run.rng, kind)
         before = settings(1, 2, 3, 2) if number == 0 else ()
         add_tile(run, 30 + number, colours, samples, before)
@@ -484,19 +478,20 @@ def tof_errors():
     run.tof += tof_packet(41, samples, count=100)
     run.guide += guide_packet(41, colours, short)
     run.tile(counts=(1, 1, 0))
+    run.tof += [sample(300, 30) for _ in range(3)]
 
     # a header while a packet is open ends it short
     colours, samples = scene(rng, "texture")
     run.tof += tof_packet(42, samples, count=50, last=False)
     run.guide += guide_packet(42, colours, short)
-    run.tile(counts=(1, 1, 0))
+    run.tile(counts=(1, 2, 0))
     colours, samples = scene(rng, "objects")
-    run.tof += tof_packet(43, samples)
+    run.tof += tof_packet(43, samples, last=False)
     run.guide += guide_packet(43, colours, short)
     run.tile(counts=(1, 0, 0))
 
-    # long packet, reserved kind and unknown register between packets, then a
-    # header with tlast
+    # long packet after a lost tlast, reserved kind and unknown register
+    # between packets, then a header with tlast
     run.tof += [sample(5000, 200) for _ in range(20)]
     run.tof += [reserved(7), config(12, 3)]
     colours, samples = scene(rng, "gradient")
@@ -517,12 +512,22 @@ def tof_errors():
     run.tile(counts=(1, 2, 0))
     run.tof += [sample(100, 100) for _ in range(5)]
 
+    # a header with tlast closes the open packet and its own empty one
+    colours, samples = scene(rng, "texture")
+    run.tof += tof_packet(47, samples, count=70, last=False)
+    run.guide += guide_packet(47, colours, short)
+    run.tile(counts=(1, 2, 0))
+    colours, samples = scene(rng, "stripes")
+    run.tof += [header(48, last=True)]
+    run.guide += guide_packet(48, colours, short)
+    run.tile(counts=(1, 1, 0))
+
     # tlast on a configuration beat with no packet open changes nothing else
     colours, samples = scene(rng, "gradient")
     run.tof += [config(0, lambda_value(0), last=True)]
-    run.tof += tof_packet(47, samples)
-    run.guide += guide_packet(47, colours)
-    run.tile(counts=(0, 1, 0))
+    run.tof += tof_packet(49, samples)
+    run.guide += guide_packet(49, colours)
+    run.tile()
     return run
 
 
@@ -602,21 +607,22 @@ def reset_tiles(run, plan, guide_count=GUIDE_BEATS, sweeps=(2, 2, 2)):
 def reset_core():
     run = Run("reset_core", 18, standalone=True)
     # tile 2 follows a reset with no configuration, so it runs the default schedule
-    reset_tiles(run, [(RESUME, True), (0, True), (RESUME | BARRIER, False), (0, True),
+    reset_tiles(run, [(RESUME, True), (HOLD, True), (RESUME | BARRIER, False), (0, True),
                       (0, True), (RESUME | BARRIER, True), (0, True)])
     return run
 
 
 def reset_fab():
     run = Run("reset_fab", 19, standalone=True)
-    reset_tiles(run, [(RESUME, True), (0, True), (RESUME | BARRIER, False), (0, True),
+    reset_tiles(run, [(RESUME, True), (HOLD, True), (RESUME | BARRIER, False), (0, True),
                       (0, True), (RESUME | BARRIER, True), (0, True)])
     return run
 
 
 def reset_min():
     run = Run("reset_min", 20, standalone=True)
-    plan = [(RESUME, True), (0, True)] + [(RESUME | BARRIER, True), (0, True)] * 3
+    plan = [(RESUME, True), (HOLD, True), (RESUME | BARRIER, True), (0, True),
+            (RESUME | BARRIER, True), (HOLD, True), (RESUME | BARRIER, True), (0, True)]
     reset_tiles(run, plan, guide_count=384)
     return run
 
@@ -624,7 +630,7 @@ def reset_min():
 def reset_sweep():
     run = Run("reset_sweep", 21, standalone=True)
     plan = [(RESUME, True), (HOLD, True), (0, True)]
-    plan += [(RESUME | BARRIER, True), (HOLD, True), (0, True)] * 11
+    plan += [(RESUME | BARRIER, True), (HOLD, True), (0, True)] * 35
     plan += [(RESUME | BARRIER, True)]
     reset_tiles(run, plan, guide_count=256, sweeps=(1, 1, 1))
     return run
