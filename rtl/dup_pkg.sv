@@ -31,7 +31,7 @@ package dup_pkg;
   localparam logic [3:0] CODE_UNCOUPLED = 4'd15;
 
   // lane pipeline
-  localparam int LANE_WEIGHT_LEAD = 5;
+  localparam int LANE_WEIGHT_LEAD = 3;
   localparam int LANE_DEPTH_STAGES = 7;
 
   // input buffer entries
