@@ -214,7 +214,7 @@ presented.
      - meaning
    * - ``lambda_exp[2:0]``
      - in
-     - static for a tile
+     - sampled with the weight operands; static for a tile
    * - ``weight_valid``, ``codes[15:0]``, ``conf[7:0]``
      - in
      - codes of west (3:0), east (7:4), north (11:8) and south (15:12), already
