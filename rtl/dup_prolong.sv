@@ -6,19 +6,18 @@ module dup_prolong
 
   // one colour of one coarser row a cycle
   input  logic                                load,
-  input  logic                                load_buffer,
+  input  logic                                load_advance,
   input  logic                                load_parity,
   input  logic                                load_coarse,
   input  logic                                load_upper,
   input  logic [DEPTH_BANKS-1:0][31:0]        read_data,
 
   // one colour of a finer row, or of one chunk of it
+  input  logic                                write,
   input  logic                                write_fine,
   input  logic                                write_row_odd,
   input  logic                                write_colour,
   input  logic                                write_chunk,
-  input  logic                                write_current,
-  input  logic                                write_last,
   output logic [LANES-1:0][DEPTH_BITS-1:0]    write_data
 );
 
@@ -28,35 +27,41 @@ module dup_prolong
 
   dup_clock_gate u_gate (
     .clk        (clk),
-    .enable     (load),
+    .enable     (load || load_advance || write),
     .test_enable(scan_en),
     .gated_clk  (buffer_clk)
   );
 
-  // two coarser rows, each split into even and odd columns
-  logic [1:0][1:0][LANES-1:0][DEPTH_BITS-1:0] buffer;
-  logic [LANES-1:0][DEPTH_BITS-1:0]           read_pixels;
+  // the coarser row and the one below it, each split into even and odd columns
+  logic [1:0][LANES-1:0][DEPTH_BITS-1:0] upper_row;
+  logic [1:0][LANES-1:0][DEPTH_BITS-1:0] lower_row;
+  logic [LANES-1:0][DEPTH_BITS-1:0]      read_pixels;
+  logic                                  column_odd;
 
   assign read_pixels = read_data;
+  assign column_odd = write_row_odd ^ write_colour;
 
   always_ff @(posedge buffer_clk) begin
-    if (!load_coarse) begin
-      buffer[load_buffer][load_parity] <= read_pixels;
-    end else if (load_upper) begin
-      buffer[load_buffer][load_parity][HALF-1:0] <= read_pixels[LANES-1:HALF];
-    end else begin
-      buffer[load_buffer][load_parity][HALF-1:0] <= read_pixels[HALF-1:0];
+    if (load_advance) begin
+      upper_row <= lower_row;
+    end
+    if (load && !load_coarse) begin
+      lower_row[load_parity] <= read_pixels;
+    end else if (load && load_upper) begin
+      lower_row[load_parity][HALF-1:0] <= read_pixels[LANES-1:HALF];
+    end else if (load) begin
+      lower_row[load_parity][HALF-1:0] <= read_pixels[HALF-1:0];
     end
   end
 
-  // bilinear doubling, rounded to nearest with ties up
-  logic current;
-  logic next;
-  logic column_odd;
+  // registered before it crosses to the banks
+  logic [LANES-1:0][DEPTH_BITS-1:0] mean;
 
-  assign current = write_current;
-  assign next = write_last ? write_current : !write_current;
-  assign column_odd = write_row_odd ^ write_colour;
+  always_ff @(posedge buffer_clk) begin
+    if (write) begin
+      write_data <= mean;
+    end
+  end
 
   for (genvar n = 0; n < LANES; n++) begin : g_pixel
 
@@ -67,6 +72,9 @@ module dup_prolong
     logic [DEPTH_BITS-1:0] east;
     logic [DEPTH_BITS-1:0] south;
     logic [DEPTH_BITS-1:0] diagonal;
+    logic [DEPTH_BITS-1:0] across;
+    logic [DEPTH_BITS-1:0] down;
+    logic [DEPTH_BITS-1:0] corner;
 
     // the last column repeats itself
     always_comb begin
@@ -79,20 +87,18 @@ module dup_prolong
       end
     end
 
-    assign here = buffer[current][n % 2][here_index];
-    assign east = buffer[current][east_parity][east_index];
-    assign south = buffer[next][n % 2][here_index];
-    assign diagonal = buffer[next][east_parity][east_index];
+    assign here = upper_row[n % 2][here_index];
+    assign east = upper_row[east_parity][east_index];
+    assign south = lower_row[n % 2][here_index];
+    assign diagonal = lower_row[east_parity][east_index];
 
-    always_comb begin
-      case ({write_row_odd, column_odd})
-        2'b00: write_data[n] = here;
-        2'b01: write_data[n] = DEPTH_BITS'(((DEPTH_BITS + 1)'(here) + (DEPTH_BITS + 1)'(east) + (DEPTH_BITS + 1)'(1)) >> 1);
-        2'b10: write_data[n] = DEPTH_BITS'(((DEPTH_BITS + 1)'(here) + (DEPTH_BITS + 1)'(south) + (DEPTH_BITS + 1)'(1)) >> 1);
-        default: write_data[n] = DEPTH_BITS'(((DEPTH_BITS + 2)'(here) + (DEPTH_BITS + 2)'(east)
-                                              + (DEPTH_BITS + 2)'(south) + (DEPTH_BITS + 2)'(diagonal) + (DEPTH_BITS + 2)'(2)) >> 2);
-      endcase
-    end
+    // every case is the rounded mean of four terms, a copy or a half repeating its terms
+    assign across = column_odd ? east : here;
+    assign down = write_row_odd ? south : here;
+    assign corner = write_row_odd ? (column_odd ? diagonal : south) : across;
+    assign mean[n] = DEPTH_BITS'(((DEPTH_BITS + 2)'(here) + (DEPTH_BITS + 2)'(across)
+                                      + (DEPTH_BITS + 2)'(down) + (DEPTH_BITS + 2)'(corner)
+                                      + (DEPTH_BITS + 2)'(2)) >> 2);
 
   end
 

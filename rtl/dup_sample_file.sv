@@ -44,9 +44,19 @@ module dup_sample_file
 
   logic file_clk;
 
-  dup_clock_gate u_file_gate (
+  logic load_pending;
+  logic held_clk;
+
+  dup_clock_gate u_held_gate (
     .clk        (clk),
     .enable     (load),
+    .test_enable(scan_en),
+    .gated_clk  (held_clk)
+  );
+
+  dup_clock_gate u_file_gate (
+    .clk        (clk),
+    .enable     (load_pending),
     .test_enable(scan_en),
     .gated_clk  (file_clk)
   );
@@ -65,24 +75,45 @@ module dup_sample_file
   assign load_row = load_index[4:1];
   assign load_right = load_index[0];
 
-  // file of c and c z
+  // the multipliers take their operands from a register of their own, not across the die
+  logic [7:0][DEPTH_BITS-1:0] held_depth;
+  logic [7:0][CONF_BITS-1:0]  held_conf;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_pending <= 1'b0;
+    end else begin
+      load_pending <= load;
+    end
+  end
+
+  always_ff @(posedge held_clk) begin
+    held_depth <= sample_depth;
+    held_conf <= sample_conf;
+  end
+
+  // file of c and c z, loaded as a shift register of half rows in sample order
+  localparam int HALF_ROWS = 2 * ROWS;
+
+  logic [HALF_ROWS-1:0][7:0][CONF_BITS-1:0]       half_conf;
+  logic [HALF_ROWS-1:0][7:0][CONF_DEPTH_BITS-1:0] half_product;
+
+  always_ff @(posedge file_clk) begin
+    for (int k = 0; k < HALF_ROWS - 1; k++) begin
+      half_conf[k] <= half_conf[k + 1];
+      half_product[k] <= half_product[k + 1];
+    end
+    for (int t = 0; t < 8; t++) begin
+      half_conf[HALF_ROWS - 1][t] <= held_conf[t];
+      half_product[HALF_ROWS - 1][t] <= held_conf[t] * held_depth[t];
+    end
+  end
+
   logic [ROWS-1:0][COLUMNS-1:0][CONF_BITS-1:0]       file_conf;
   logic [ROWS-1:0][COLUMNS-1:0][CONF_DEPTH_BITS-1:0] file_product;
 
-  for (genvar j = 0; j < ROWS; j++) begin : g_row
-    for (genvar t = 0; t < 8; t++) begin : g_column
-      always_ff @(posedge file_clk) begin
-        if (load_row == 4'(j) && !load_right) begin
-          file_conf[j][t] <= sample_conf[t];
-          file_product[j][t] <= sample_conf[t] * sample_depth[t];
-        end
-        if (load_row == 4'(j) && load_right) begin
-          file_conf[j][8 + t] <= sample_conf[t];
-          file_product[j][8 + t] <= sample_conf[t] * sample_depth[t];
-        end
-      end
-    end
-  end
+  assign file_conf = half_conf;
+  assign file_product = half_product;
 
   // coarse initialisation: red pixels now, black pixels one cycle later
   logic                       row_odd;
@@ -96,22 +127,14 @@ module dup_sample_file
   logic                       black_pending;
   logic [2:0]                 black_bank;
   logic [SRAM_ADDR_BITS-1:0]  black_address;
-  logic [1:0][31:0]           black_data;
+  logic                       black_offset;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      black_pending <= 1'b0;
-    end else begin
-      black_pending <= load;
-    end
-  end
+  assign black_pending = load_pending;
 
-  always_ff @(posedge file_clk) begin
+  always_ff @(posedge held_clk) begin
     black_bank <= first_bank;
     black_address <= red_address + SRAM_ADDR_BITS'(1);
-    for (int m = 0; m < 2; m++) begin
-      black_data[m] <= {sample_depth[4 * m + 2 + !row_odd], sample_depth[4 * m + !row_odd]};
-    end
+    black_offset <= !row_odd;
   end
 
   always_comb begin
@@ -127,62 +150,85 @@ module dup_sample_file
       if (black_pending) begin
         init_write[black_bank + 3'(m)] = 1'b1;
         init_address[black_bank + 3'(m)] = black_address;
-        init_data[black_bank + 3'(m)] = black_data[m];
+        init_data[black_bank + 3'(m)] = {held_depth[4 * m + 2 + 32'(black_offset)],
+                                         held_depth[4 * m + 32'(black_offset)]};
       end
     end
   end
 
   // row and column selects, decoded a cycle ahead
-  function automatic logic [2*ROWS+MODES-1:0] select(logic step, logic [1:0] level, logic [5:0] row,
-                                                       logic colour, logic chunk);
-    logic [ROWS-1:0]  lower;
-    logic [ROWS-1:0]  upper;
-    logic [MODES-1:0] mode;
-    lower = '0;
-    upper = '0;
+  function automatic logic [ROWS+ROWS/2+MODES-1:0] select(logic step, logic [1:0] level, logic [5:0] row,
+                                                            logic colour, logic chunk);
+    logic [ROWS-1:0]   first;
+    logic [ROWS/2-1:0] second;
+    logic [MODES-1:0]  mode;
+    first = '0;
+    second = '0;
     mode = '0;
     case (level)
       LEVEL_FINE: begin
         if (step && row[1:0] == 2'd0 && !colour) begin
-          lower[row[5:2]] = 1'b1;
-          upper[row[5:2]] = 1'b1;
+          first[row[5:2]] = 1'b1;
         end
         mode[chunk ? MODE_FINE_RIGHT : MODE_FINE_LEFT] = 1'b1;
       end
       LEVEL_MIDDLE: begin
         if (step && !row[0] && !colour) begin
-          lower[row[4:1]] = 1'b1;
-          upper[row[4:1]] = 1'b1;
+          first[row[4:1]] = 1'b1;
         end
         mode[MODE_MIDDLE] = 1'b1;
       end
       default: begin
         if (step) begin
-          lower[{row[2:0], 1'b0}] = 1'b1;
-          upper[{row[2:0], 1'b1}] = 1'b1;
+          first[{row[2:0], 1'b0}] = 1'b1;
+          second[row[2:0]] = 1'b1;
         end
         mode[colour ? MODE_COARSE_BLACK : MODE_COARSE_RED] = 1'b1;
       end
     endcase
-    return {mode, upper, lower};
+    return {mode, second, first};
   endfunction
 
-  logic [ROWS-1:0]  weight_lower;
-  logic [ROWS-1:0]  weight_upper;
-  logic [MODES-1:0] weight_mode;
-  logic [ROWS-1:0]  depth_lower;
-  logic [ROWS-1:0]  depth_upper;
-  logic [MODES-1:0] depth_mode;
+  logic [ROWS-1:0]   weight_first;
+  logic [ROWS/2-1:0] weight_second;
+  logic [MODES-1:0]  weight_mode;
+  logic [ROWS-1:0]   depth_first;
+  logic [ROWS/2-1:0] depth_second;
+  logic [MODES-1:0]  depth_mode;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      {weight_mode, weight_upper, weight_lower} <= '0;
-      {depth_mode, depth_upper, depth_lower} <= '0;
+      {weight_mode, weight_second, weight_first} <= '0;
+      {depth_mode, depth_second, depth_first} <= '0;
     end else begin
-      {weight_mode, weight_upper, weight_lower} <= select(weight_step, weight_level, weight_row,
-                                                          weight_colour, weight_chunk);
-      {depth_mode, depth_upper, depth_lower} <= select(depth_step, depth_level, depth_row,
-                                                       depth_colour, depth_chunk);
+      {weight_mode, weight_second, weight_first} <= select(weight_step, weight_level, weight_row,
+                                                           weight_colour, weight_chunk);
+      {depth_mode, depth_second, depth_first} <= select(depth_step, depth_level, depth_row,
+                                                        depth_colour, depth_chunk);
+    end
+  end
+
+  // one row for every level, and the odd row of the pair at the coarse level
+  logic [COLUMNS-1:0][CONF_BITS-1:0]       first_conf;
+  logic [COLUMNS-1:0][CONF_BITS-1:0]       second_conf;
+  logic [COLUMNS-1:0][CONF_DEPTH_BITS-1:0] first_product;
+  logic [COLUMNS-1:0][CONF_DEPTH_BITS-1:0] second_product;
+
+  always_comb begin
+    first_conf = '0;
+    second_conf = '0;
+    first_product = '0;
+    second_product = '0;
+    for (int j = 0; j < ROWS; j++) begin
+      for (int col = 0; col < COLUMNS; col++) begin
+        first_conf[col] = first_conf[col] | (file_conf[j][col] & {CONF_BITS{weight_first[j]}});
+        first_product[col] = first_product[col] | (file_product[j][col] & {CONF_DEPTH_BITS{depth_first[j]}});
+        if (j % 2 == 1) begin
+          second_conf[col] = second_conf[col] | (file_conf[j][col] & {CONF_BITS{weight_second[j / 2]}});
+          second_product[col] = second_product[col]
+                              | (file_product[j][col] & {CONF_DEPTH_BITS{depth_second[j / 2]}});
+        end
+      end
     end
   end
 
@@ -197,19 +243,24 @@ module dup_sample_file
     endcase
   endfunction
 
+  function automatic bit from_second(int lane, int mode);
+    return lane >= HALF && (mode == MODE_COARSE_RED || mode == MODE_COARSE_BLACK);
+  endfunction
+
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     always_comb begin
       lane_conf[i] = '0;
       lane_conf_depth[i] = '0;
-      for (int j = 0; j < ROWS; j++) begin
-        for (int m = 0; m < MODES; m++) begin
-          if (column(i, m) >= 0) begin
-            if ((i < HALF ? weight_lower[j] : weight_upper[j]) && weight_mode[m]) begin
-              lane_conf[i] = lane_conf[i] | file_conf[j][column(i, m)];
-            end
-            if ((i < HALF ? depth_lower[j] : depth_upper[j]) && depth_mode[m]) begin
-              lane_conf_depth[i] = lane_conf_depth[i] | file_product[j][column(i, m)];
-            end
+      for (int m = 0; m < MODES; m++) begin
+        if (column(i, m) >= 0) begin
+          if (from_second(i, m)) begin
+            lane_conf[i] = lane_conf[i] | (second_conf[column(i, m)] & {CONF_BITS{weight_mode[m]}});
+            lane_conf_depth[i] = lane_conf_depth[i]
+                               | (second_product[column(i, m)] & {CONF_DEPTH_BITS{depth_mode[m]}});
+          end else begin
+            lane_conf[i] = lane_conf[i] | (first_conf[column(i, m)] & {CONF_BITS{weight_mode[m]}});
+            lane_conf_depth[i] = lane_conf_depth[i]
+                               | (first_product[column(i, m)] & {CONF_DEPTH_BITS{depth_mode[m]}});
           end
         end
       end

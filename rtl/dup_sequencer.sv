@@ -53,17 +53,16 @@ module dup_sequencer
 
   // prolongation
   output logic                                 prolong_load,
-  output logic                                 prolong_load_buffer,
+  output logic                                 prolong_load_advance,
   output logic                                 prolong_load_parity,
   output logic                                 prolong_load_coarse,
   output logic                                 prolong_load_upper,
-  output logic                                 prolong_write,
+  output logic                                 prolong_mean,
   output logic                                 prolong_fine,
   output logic                                 prolong_row_odd,
   output logic                                 prolong_colour,
   output logic                                 prolong_chunk,
-  output logic                                 prolong_current,
-  output logic                                 prolong_last,
+  output logic                                 prolong_write,
   output logic [SRAM_ADDR_BITS-1:0]            prolong_address,
 
   // lane results
@@ -78,7 +77,8 @@ module dup_sequencer
   localparam int WEIGHT_STAGE = 3;
   localparam int DEPTH_READ_STAGE = LANE_WEIGHT_LEAD;
   localparam int WINDOW_STAGE = DEPTH_READ_STAGE + 3;
-  localparam int PROLONG_WRITE_STAGE = WINDOW_STAGE + 1;
+  localparam int PROLONG_STAGE = WINDOW_STAGE + 1;
+  localparam int PROLONG_WRITE_STAGE = PROLONG_STAGE + 1;
   localparam int RESULT_STAGE = WINDOW_STAGE + 1 + LANE_DEPTH_STAGES;
 
   // a read issued RAW_GAP records after a write record is sampled one cycle after the write
@@ -125,15 +125,13 @@ module dup_sequencer
     logic [1:0][SRAM_ADDR_BITS-1:0]      read_address;
     logic [SRAM_ADDR_BITS-1:0]           write_address;
     logic                                load;
-    logic                                load_buffer;
+    logic                                advance;
     logic                                load_parity;
     logic                                load_upper;
     logic                                write;
     logic                                row_odd;
     logic                                write_colour;
     logic                                write_chunk;
-    logic                                current;
-    logic                                last;
     logic [SRAM_ADDR_BITS-1:0]           prolong_address;
     logic                                drain_first;
   } decoded_t;
@@ -244,19 +242,21 @@ module dup_sequencer
         position = slot - 8'd2;
         coarser_row = fine_target ? position >> 3 : position >> 2;
         phase = fine_target ? {5'd0, position[2:0]} : {6'd0, position[1:0]};
+        // the last coarser row is read twice, as its own lower neighbour
         if (slot < 8'd2) begin
           read_valid = 1'b1;
           read_row = 8'd0;
           read_colour = slot[0];
         end else begin
+          read_valid = phase < 8'd2;
           read_row = coarser_row + 8'd1;
           read_colour = phase[0];
-          read_valid = phase < 8'd2
-                    && read_row < (fine_target ? 8'(MIDDLE_HEIGHT) : 8'(COARSE_HEIGHT));
+          if (read_row == (fine_target ? 8'(MIDDLE_HEIGHT) : 8'(COARSE_HEIGHT))) begin
+            read_row = coarser_row;
+          end
         end
         if (read_valid) begin
           d.load = 1'b1;
-          d.load_buffer = read_row[0];
           d.load_parity = read_row[0] ^ read_colour;
           d.load_upper = read_row[0];
           if (fine_target) begin
@@ -270,12 +270,11 @@ module dup_sequencer
           end
         end
         if (slot >= 8'd2) begin
+          d.advance = phase == 8'd0;
           d.write = 1'b1;
           d.row_odd = fine_target ? phase[2] : phase[1];
           d.write_colour = phase[0];
           d.write_chunk = fine_target && phase[1];
-          d.current = coarser_row[0];
-          d.last = coarser_row == (fine_target ? 8'(MIDDLE_HEIGHT - 1) : 8'(COARSE_HEIGHT - 1));
           finer_row = {coarser_row[5:0], d.row_odd};
           if (fine_target) begin
             d.prolong_address = {finer_row[5:0], d.write_chunk, d.write_colour};
@@ -337,62 +336,79 @@ module dup_sequencer
     end
   end
 
-  // stage outputs
+  // stage outputs, decoded a cycle ahead into registers
   decoded_t edge_stage;
   decoded_t weight_stage;
   decoded_t read_stage;
   decoded_t window_stage;
   decoded_t prolong_stage;
+  decoded_t prolong_write_stage;
   decoded_t result_stage;
 
-  assign edge_stage = decode(record[0]);
-  assign weight_stage = decode(record[WEIGHT_STAGE]);
-  assign read_stage = decode(record[DEPTH_READ_STAGE]);
-  assign window_stage = decode(record[WINDOW_STAGE]);
-  assign prolong_stage = decode(record[PROLONG_WRITE_STAGE]);
-  assign result_stage = decode(record[RESULT_STAGE]);
+  assign edge_stage = decode(record_next);
+  assign weight_stage = decode(record[WEIGHT_STAGE - 1]);
+  assign read_stage = decode(record[DEPTH_READ_STAGE - 1]);
+  assign window_stage = decode(record[WINDOW_STAGE - 1]);
+  assign prolong_stage = decode(record[PROLONG_STAGE - 1]);
+  assign prolong_write_stage = decode(record[PROLONG_WRITE_STAGE - 1]);
+  assign result_stage = decode(record[RESULT_STAGE - 1]);
 
-  assign edge_read_enable = edge_stage.edge_enable;
-  assign edge_read_offset = edge_stage.edge_offset;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_read_enable <= '0;
+      weight_load <= 1'b0;
+      weight_step <= 1'b0;
+      sample_load <= 1'b0;
+      depth_read_enable <= '0;
+      depth_shift <= 1'b0;
+      depth_step <= 1'b0;
+      prolong_load <= 1'b0;
+      prolong_load_advance <= 1'b0;
+      drain_group_valid <= 1'b0;
+      drain_group_first <= 1'b0;
+      prolong_mean <= 1'b0;
+      prolong_write <= 1'b0;
+      step_write <= 1'b0;
+    end else begin
+      edge_read_enable <= edge_stage.edge_enable;
+      weight_load <= record[WEIGHT_STAGE - 1].kind == KIND_SWEEP;
+      weight_step <= weight_stage.step;
+      sample_load <= record[WEIGHT_STAGE - 1].kind == KIND_SAMPLE;
+      depth_read_enable <= read_stage.read_enable;
+      depth_shift <= record[WINDOW_STAGE - 1].kind == KIND_SWEEP;
+      depth_step <= window_stage.step;
+      prolong_load <= window_stage.load;
+      prolong_load_advance <= window_stage.advance;
+      drain_group_valid <= record[WINDOW_STAGE - 1].kind == KIND_DRAIN;
+      drain_group_first <= window_stage.drain_first;
+      prolong_mean <= prolong_stage.write;
+      prolong_write <= prolong_write_stage.write;
+      step_write <= result_stage.step;
+    end
+  end
 
-  assign weight_load = record[WEIGHT_STAGE].kind == KIND_SWEEP;
-  assign weight_step = weight_stage.step;
-  assign weight_level = record[WEIGHT_STAGE].level;
-  assign weight_row = weight_stage.row;
-  assign weight_colour = record[WEIGHT_STAGE].colour;
-  assign weight_chunk = weight_stage.chunk;
-  assign sample_load = record[WEIGHT_STAGE].kind == KIND_SAMPLE;
-  assign sample_index = record[WEIGHT_STAGE].index[4:0];
-
-  assign depth_read_enable = read_stage.read_enable;
-  assign depth_read_address = read_stage.read_address;
-
-  assign depth_shift = record[WINDOW_STAGE].kind == KIND_SWEEP;
-  assign depth_step = window_stage.step;
-  assign depth_level = record[WINDOW_STAGE].level;
-  assign depth_row = window_stage.row;
-  assign depth_colour = record[WINDOW_STAGE].colour;
-  assign depth_chunk = window_stage.chunk;
-
-  assign prolong_load = window_stage.load;
-  assign prolong_load_buffer = window_stage.load_buffer;
-  assign prolong_load_parity = window_stage.load_parity;
-  assign prolong_load_coarse = record[WINDOW_STAGE].level == LEVEL_MIDDLE;
-  assign prolong_load_upper = window_stage.load_upper;
-  assign drain_group_valid = record[WINDOW_STAGE].kind == KIND_DRAIN;
-  assign drain_group_first = window_stage.drain_first;
-
-  assign prolong_write = prolong_stage.write;
-  assign prolong_fine = record[PROLONG_WRITE_STAGE].level == LEVEL_FINE;
-  assign prolong_row_odd = prolong_stage.row_odd;
-  assign prolong_colour = prolong_stage.write_colour;
-  assign prolong_chunk = prolong_stage.write_chunk;
-  assign prolong_current = prolong_stage.current;
-  assign prolong_last = prolong_stage.last;
-  assign prolong_address = prolong_stage.prolong_address;
-
-  assign step_write = result_stage.step;
-  assign step_address = result_stage.write_address;
+  always_ff @(posedge clk) begin
+    edge_read_offset <= edge_stage.edge_offset;
+    weight_level <= record[WEIGHT_STAGE - 1].level;
+    weight_row <= weight_stage.row;
+    weight_colour <= record[WEIGHT_STAGE - 1].colour;
+    weight_chunk <= weight_stage.chunk;
+    sample_index <= record[WEIGHT_STAGE - 1].index[4:0];
+    depth_read_address <= read_stage.read_address;
+    depth_level <= record[WINDOW_STAGE - 1].level;
+    depth_row <= window_stage.row;
+    depth_colour <= record[WINDOW_STAGE - 1].colour;
+    depth_chunk <= window_stage.chunk;
+    prolong_load_parity <= window_stage.load_parity;
+    prolong_load_coarse <= record[WINDOW_STAGE - 1].level == LEVEL_MIDDLE;
+    prolong_load_upper <= window_stage.load_upper;
+    prolong_fine <= record[PROLONG_STAGE - 1].level == LEVEL_FINE;
+    prolong_row_odd <= prolong_stage.row_odd;
+    prolong_colour <= prolong_stage.write_colour;
+    prolong_chunk <= prolong_stage.write_chunk;
+    prolong_address <= prolong_write_stage.prolong_address;
+    step_address <= result_stage.write_address;
+  end
 
   // lanes run from their weight operands to their result
   logic lane_busy;

@@ -53,17 +53,16 @@ module dup_solver
   logic                                 depth_colour;
   logic                                 depth_chunk;
   logic                                 prolong_load;
-  logic                                 prolong_load_buffer;
+  logic                                 prolong_load_advance;
   logic                                 prolong_load_parity;
   logic                                 prolong_load_coarse;
   logic                                 prolong_load_upper;
+  logic                                 prolong_mean;
   logic                                 prolong_write;
   logic                                 prolong_fine;
   logic                                 prolong_row_odd;
   logic                                 prolong_colour;
   logic                                 prolong_chunk;
-  logic                                 prolong_current;
-  logic                                 prolong_last;
   logic [SRAM_ADDR_BITS-1:0]            prolong_address;
   logic                                 step_write;
   logic [SRAM_ADDR_BITS-1:0]            step_address;
@@ -109,17 +108,16 @@ module dup_solver
     .depth_colour       (depth_colour),
     .depth_chunk        (depth_chunk),
     .prolong_load       (prolong_load),
-    .prolong_load_buffer(prolong_load_buffer),
+    .prolong_load_advance(prolong_load_advance),
     .prolong_load_parity(prolong_load_parity),
     .prolong_load_coarse(prolong_load_coarse),
     .prolong_load_upper (prolong_load_upper),
-    .prolong_write      (prolong_write),
+    .prolong_mean       (prolong_mean),
     .prolong_fine       (prolong_fine),
     .prolong_row_odd    (prolong_row_odd),
     .prolong_colour     (prolong_colour),
     .prolong_chunk      (prolong_chunk),
-    .prolong_current    (prolong_current),
-    .prolong_last       (prolong_last),
+    .prolong_write      (prolong_write),
     .prolong_address    (prolong_address),
     .step_write         (step_write),
     .step_address       (step_address),
@@ -210,17 +208,16 @@ module dup_solver
     .clk          (clk),
     .scan_en      (scan_en),
     .load         (prolong_load),
-    .load_buffer  (prolong_load_buffer),
+    .load_advance (prolong_load_advance),
     .load_parity  (prolong_load_parity),
     .load_coarse  (prolong_load_coarse),
     .load_upper   (prolong_load_upper),
     .read_data    (read_data),
+    .write        (prolong_mean),
     .write_fine   (prolong_fine),
     .write_row_odd(prolong_row_odd),
     .write_colour (prolong_colour),
     .write_chunk  (prolong_chunk),
-    .write_current(prolong_current),
-    .write_last   (prolong_last),
     .write_data   (prolong_data)
   );
 
