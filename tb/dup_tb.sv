@@ -159,10 +159,14 @@ module dup_tb;
 
   // clocks
   initial begin
+    realtime high;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 6.451;
+    high = $floor(core_period * 500.0) / 1000.0;
     forever begin
-      #(core_period / 2.0);
-      core_clk = ~core_clk;
+      #(core_period - high);
+      core_clk = 1'b1;
+      #(high);
+      core_clk = 1'b0;
     end
   end
 
@@ -621,8 +625,8 @@ module dup_tb;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0) random_state = 1;
     load_case();
-    $display("test %s: %0d tiles, %0d guide beats, %0d ToF beats, %0d depth beats",
-             test, tiles, guide_total, tof_total, depth_total);
+    $display("%0d tiles, %0d guide beats, %0d ToF beats, %0d depth beats",
+             tiles, guide_total, tof_total, depth_total);
 
     case (test)
       "guide_errors", "tof_errors", "pairing": begin
