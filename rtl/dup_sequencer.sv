@@ -85,7 +85,9 @@ module dup_sequencer
   localparam int RAW_GAP = RESULT_STAGE - DEPTH_READ_STAGE + 1;
   localparam int PIPE_GAP = RESULT_STAGE + 2;
 
-  // slots of a half-sweep and the spacing of half-sweep starts
+  // slots of a half-sweep and the spacing of half-sweep starts. a half-sweep reads
+  // each row one slot (two at the fine level) later than the previous one wrote it,
+  // so starts lie at least RAW_GAP and that lag apart.
   localparam int SLOTS_FINE = 2 * FINE_HEIGHT + 2;
   localparam int SLOTS_MIDDLE = MIDDLE_HEIGHT + 1;
   localparam int SLOTS_COARSE = COARSE_HEIGHT / 2 + 1;
@@ -96,7 +98,7 @@ module dup_sequencer
   localparam int SAMPLE_RECORDS = SAMPLES / 8;
   localparam int PROLONG_MIDDLE_RECORDS = 2 + 4 * COARSE_HEIGHT;
   localparam int PROLONG_FINE_RECORDS = 2 + 8 * MIDDLE_HEIGHT;
-  // Up to eight loader writes are let through between half-sweeps. Fewer held
+  // up to eight loader writes are let through between half-sweeps. fewer held
   // the guide input off through most of the fine level, more lengthened the solve.
   localparam int FLUSH_LIMIT = 8;
   localparam int FIRST_DRAIN_ROW = BORDER;
@@ -286,7 +288,7 @@ module dup_sequencer
 
       KIND_DRAIN: begin
         d.read_enable = 2'b11;
-        d.read_address[0] = {slot[7:2], slot[1], slot[0]};
+        d.read_address[0] = slot;
         d.read_address[1] = d.read_address[0];
         d.drain_first = slot == {6'(FIRST_DRAIN_ROW), 2'd0};
       end
