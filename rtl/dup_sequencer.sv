@@ -85,9 +85,9 @@ module dup_sequencer
   localparam int RAW_GAP = RESULT_STAGE - DEPTH_READ_STAGE + 1;
   localparam int PIPE_GAP = RESULT_STAGE + 2;
 
-  // slots of a half-sweep and the spacing of half-sweep starts. a half-sweep reads
-  // each row one slot (two at the fine level) later than the previous one wrote it,
-  // so starts lie at least RAW_GAP and that lag apart.
+  // slots of a half-sweep and the spacing of half-sweep starts. the step that writes
+  // a row issues one slot (two at the fine level) after the slot that reads it, so the
+  // next half-sweep, which reads the row in the same slot, starts RAW_GAP and that lag later.
   localparam int SLOTS_FINE = 2 * FINE_HEIGHT + 2;
   localparam int SLOTS_MIDDLE = MIDDLE_HEIGHT + 1;
   localparam int SLOTS_COARSE = COARSE_HEIGHT / 2 + 1;
