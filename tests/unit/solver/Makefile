@@ -26,6 +26,9 @@ test: $(BUILD)/obj/Vsolver_tb vectors
 	@echo "case default, words at the guide input's pace"
 	@$(BUILD)/obj/Vsolver_tb +vectors=$(BUILD)/default +rate=8 | tee $(BUILD)/paced.log | grep -v '^-'
 	@tail -n 5 $(BUILD)/paced.log | grep -q '^BENCH PASS'
+	@echo "case short, a slow drain that holds the fine prolongation back"
+	@$(BUILD)/obj/Vsolver_tb +vectors=$(BUILD)/short +drain=400 +gap=0 | tee $(BUILD)/slow_drain.log | grep -v '^-'
+	@tail -n 5 $(BUILD)/slow_drain.log | grep -q '^BENCH PASS'
 
 vectors:
 	@for case in $(CASES); do python3 gen_tiles.py --case $$case --seed $(SEED) --out $(BUILD)/$$case || exit 1; done
