@@ -88,6 +88,7 @@ CASES = {
         ("blocks", "sparse", (3, 6, 5, 4)),
         ("noise", "smooth", (-4, 3, 2, 2)),
         ("gradient", "smooth", (3, 2, 3, 2)),
+        ("blocks", "smooth", (-2, 63, 63, 63)),
     ],
     "short": [
         ("flat", "flat", (0, 1, 1, 1)),
