@@ -1,0 +1,4 @@
+# synthesis, and the layout tool that the flow runs in place of openroad
+SYNTHESIZE = gatesyn tools/synth.tcl
+LAYOUT_EXE := $(shell command -v laypnr)
+LAYOUT = $(LAYOUT_EXE) -exit -no_splash -threads $(THREADS)
