@@ -282,14 +282,14 @@ class Run:
         self.standalone = standalone
         self.guide = []
         self.tof = []
-        self.tiles = []  # (guide end, tof end, flags, expected counts)
+        self.tiles = []  # (guide end, ToF end, flags, (index, counts))
         self.flat = {}   # tile: depth that the model must keep everywhere
 
-    def tile(self, flags=0, counts=None, flat=None):
+    def tile(self, index, flags=0, counts=None, flat=None):
         """Close the tile whose beats were appended since the last one."""
         if flat is not None:
             self.flat[len(self.tiles)] = flat
-        self.tiles.append((len(self.guide), len(self.tof), flags, counts))
+        self.tiles.append((len(self.guide), len(self.tof), flags, (index, counts)))
 
     def expected(self):
         if self.standalone:
@@ -329,9 +329,11 @@ class Run:
     def write(self):
         output, starts, flags = self.expected()
         check(len(output) == TILE_BEATS * len(self.tiles), "%s: %d output beats" % (self.name, len(output)))
-        for number, (_, _, _, counts) in enumerate(self.tiles):
+        for number, (_, _, _, (index, counts)) in enumerate(self.tiles):
             status = output[TILE_BEATS * number + TILE_BEATS - 1][0]
             found = ((status >> 8) & 255, (status >> 16) & 255, status >> 24)
+            check(status & 255 == index,
+                  "%s: tile %d has index %d, the case sends %d" % (self.name, number, status & 255, index))
             if counts is not None:
                 check(found == tuple(min(count, 255) for count in counts),
                       "%s: tile %d status counts %r, the interface gives %r" % (self.name, number, found, counts))
@@ -369,7 +371,7 @@ def add_tile(run, index, colours, samples, before=(), guide_count=GUIDE_BEATS, f
     run.tof += list(before)
     run.tof += tof_packet(index, samples)
     run.guide += guide_packet(index, colours, guide_count)
-    run.tile(flags, counts, flat)
+    run.tile(index, flags, counts, flat)
 
 
 # the sustained run: default configuration, then flat tiles without samples
@@ -418,7 +420,7 @@ def configuration():
     colours, samples = scene(rng, "gradient")
     run.tof += tof_packet(55, samples, inside={80: [config(0, lambda_value(-1)), config(2, 2)]})
     run.guide += guide_packet(55, colours)
-    run.tile()
+    run.tile(55)
     colours, samples = scene(rng, "objects")
     add_tile(run, 56, colours, samples, [config(0, 0xFFF9), config(1, 0x0042), config(3, 1)])
     return run
@@ -437,17 +439,17 @@ def guide_errors():
     colours, samples = scene(rng, "texture")
     run.tof += tof_packet(22, samples)
     run.guide += guide_packet(22, colours, last=False)
-    run.tile()
+    run.tile(22)
     colours, samples = scene(rng, "missing")
     run.tof += tof_packet(23, samples)
     run.guide += guide_packet(23, colours, index_noise=random.Random(5))
-    run.tile()
+    run.tile(23)
 
     # long packet: the extra beats of its index count in the next tile
     colours, samples = scene(rng, "gradient")
     run.tof += tof_packet(24, samples)
     run.guide += guide_packet(24, colours, last=False)
-    run.tile()
+    run.tile(24)
     run.guide += guide_packet(24, colours, count=50)
     colours, samples = scene(rng, "objects")
     add_tile(run, 25, colours, samples, counts=(1, 0, 0))
@@ -472,23 +474,23 @@ def tof_errors():
     inside = {10: [reserved(0x1234)], 20: [config(7, 5)]}
     run.tof += settings(0, 1, 1, 1) + tof_packet(40, samples, inside=inside)
     run.guide += guide_packet(40, colours, short)
-    run.tile(counts=(1, 302, 0))
+    run.tile(40, counts=(1, 302, 0))
 
     colours, samples = scene(rng, "gradient")
     run.tof += tof_packet(41, samples, count=100)
     run.guide += guide_packet(41, colours, short)
-    run.tile(counts=(1, 1, 0))
+    run.tile(41, counts=(1, 1, 0))
     run.tof += [sample(300, 30) for _ in range(3)]
 
     # a header while a packet is open ends it short
     colours, samples = scene(rng, "texture")
     run.tof += tof_packet(42, samples, count=50, last=False)
     run.guide += guide_packet(42, colours, short)
-    run.tile(counts=(1, 2, 0))
+    run.tile(42, counts=(1, 2, 0))
     colours, samples = scene(rng, "objects")
     run.tof += tof_packet(43, samples, last=False)
     run.guide += guide_packet(43, colours, short)
-    run.tile(counts=(1, 0, 0))
+    run.tile(43, counts=(1, 0, 0))
 
     # long packet after a lost tlast, reserved kind and unknown register
     # between packets, then a header with tlast
@@ -497,37 +499,37 @@ def tof_errors():
     colours, samples = scene(rng, "gradient")
     run.tof += [header(44, last=True, junk=0x155555)]
     run.guide += guide_packet(44, colours, short)
-    run.tile(counts=(1, 4, 0))
+    run.tile(44, counts=(1, 4, 0))
 
     # tlast on a configuration beat applies it and closes the packet
     colours, samples = scene(rng, "missing")
     run.tof += tof_packet(45, samples, count=30, last=False) + [config(0, lambda_value(2), last=True)]
     run.guide += guide_packet(45, colours, short)
-    run.tile(counts=(1, 1, 0))
+    run.tile(45, counts=(1, 1, 0))
 
     # tlast on a reserved beat, then stray samples after the short packet
     colours, samples = scene(rng, "objects")
     run.tof += tof_packet(46, samples, count=60, last=False) + [reserved(9, last=True)]
     run.guide += guide_packet(46, colours, short)
-    run.tile(counts=(1, 2, 0))
+    run.tile(46, counts=(1, 2, 0))
     run.tof += [sample(100, 100) for _ in range(5)]
 
     # a header with tlast closes the open packet and its own empty one
     colours, samples = scene(rng, "texture")
     run.tof += tof_packet(47, samples, count=70, last=False)
     run.guide += guide_packet(47, colours, short)
-    run.tile(counts=(1, 2, 0))
+    run.tile(47, counts=(1, 2, 0))
     colours, samples = scene(rng, "stripes")
     run.tof += [header(48, last=True)]
     run.guide += guide_packet(48, colours, short)
-    run.tile(counts=(1, 1, 0))
+    run.tile(48, counts=(1, 1, 0))
 
     # tlast on a configuration beat with no packet open changes nothing else
     colours, samples = scene(rng, "gradient")
     run.tof += [config(0, lambda_value(0), last=True)]
     run.tof += tof_packet(49, samples)
     run.guide += guide_packet(49, colours)
-    run.tile()
+    run.tile(49)
     return run
 
 
