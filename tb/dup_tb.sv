@@ -492,6 +492,7 @@ module dup_tb;
     phase = 2.0 + real'(random_word() % 600) / 100.0;
     #(phase);
     resets++;
+    held_valid = 1'b0;
     if (core) begin
       core_rst_n = 1'b0;
       core_reset_edge = fab_edges;
@@ -573,6 +574,8 @@ module dup_tb;
   endtask
 
   task automatic run_reset_core();
+    gap_percent = 10;
+    ready_percent = 70;
     wait_guide(1, 60);
     apply_reset(1'b1, 1'b0, 300.0);
     wait_depth(3, 400);
@@ -580,6 +583,8 @@ module dup_tb;
   endtask
 
   task automatic run_reset_fab();
+    gap_percent = 10;
+    ready_percent = 70;
     wait_guide(1, 1300);
     apply_reset(1'b0, 1'b1, 300.0);
     wait_depth(3, 700);
