@@ -30,11 +30,16 @@ set_input_delay {*}$fab_edge -min 0.0 [get_ports depth_tready]
 set_output_delay {*}$fab_edge -max $depth_delay [get_ports {depth_tdata* depth_tvalid depth_tlast depth_tuser}]
 set_output_delay {*}$fab_edge -min 0.0 [get_ports {depth_tdata* depth_tvalid depth_tlast depth_tuser}]
 
-# resets and test control
-set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] [get_ports {core_rst_n scan_mode scan_en}]
-set_input_delay {*}$core_edge -min 0.0 [get_ports {core_rst_n scan_mode scan_en}]
-set_input_delay {*}$fab_edge -max [expr {0.4 * $fab_period}] [get_ports fab_rst_n]
-set_input_delay {*}$fab_edge -min 0.0 [get_ports fab_rst_n]
+# test control
+set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] [get_ports {scan_mode scan_en}]
+set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_mode scan_en}]
+
+# Resets count from the clock's source, not from the tree: in mission mode they
+# reach only their synchronisers, under the bound of the crossings below.
+set_input_delay -clock core_clk -max [expr {0.4 * $core_period}] [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0.0 [get_ports core_rst_n]
+set_input_delay -clock fab_clk -max [expr {0.4 * $fab_period}] [get_ports fab_rst_n]
+set_input_delay -clock fab_clk -min 0.0 [get_ports fab_rst_n]
 
 # scan chains, the first on fab_clk and the rest on core_clk
 set fab_scan_chains 4
@@ -61,35 +66,40 @@ set_output_delay {*}$core_edge -max [expr {0.4 * $core_period}] $core_scan_out
 set_output_delay {*}$core_edge -min 0.0 $core_scan_out
 
 # Crossings. Each path below leaves one clock for the other or for an
-# asynchronous pin. It is bounded by one core_clk period of data delay so that
-# the synchronisers see settled values well inside their two stages, and its
-# hold check is dropped because the two clocks keep no phase.
+# asynchronous pin. It is bounded by one mission-mode core_clk period of data
+# delay, in every mode, so that the synchronisers see settled values well
+# inside their two stages. Its hold check is dropped because the two clocks
+# keep no phase.
+set crossing_bound 6.451
 
 # Gray pointers of the guide, ToF and depth buffers into their synchronisers
 set gray_pointers [get_cells {u_crossing.*.wr_gray* u_crossing.*.rd_gray*}]
 set pointer_syncs [get_pins {u_crossing.*_ptr_sync.stage1*/D}]
-set_max_delay $core_period -ignore_clock_latency -from $gray_pointers -to $pointer_syncs
+set_max_delay $crossing_bound -ignore_clock_latency -from $gray_pointers -to $pointer_syncs
 set_false_path -hold -from $gray_pointers -to $pointer_syncs
 
-# buffer words, read only once their write pointer has passed the synchroniser
-set buffer_words [get_cells u_crossing.*.memory*]
-set_max_delay $core_period -ignore_clock_latency -from $buffer_words
-set_false_path -hold -from $buffer_words
+# buffer words into the reading clock, read only once their write pointer has passed the synchroniser
+set fab_words [get_cells {u_crossing.u_guide_buffer.memory* u_crossing.u_tof_buffer.memory*}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $fab_words -to [get_clocks core_clk]
+set_false_path -hold -from $fab_words -to [get_clocks core_clk]
+set core_words [get_cells u_crossing.u_depth_buffer.memory*]
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_words -to [get_clocks fab_clk]
+set_false_path -hold -from $core_words -to [get_clocks fab_clk]
 
 # reset pins into their synchronisers and into the stream side's view of core_rst_n
 set reset_pins [get_ports {core_rst_n fab_rst_n}]
 set reset_control [get_cells u_reset_ctrl.*]
-set_max_delay $core_period -ignore_clock_latency -from $reset_pins -to $reset_control
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_pins -to $reset_control
 set_false_path -hold -from $reset_pins -to $reset_control
 
 # reset hand-shake: the core side's run flag to the stream side
 set core_running [get_cells u_reset_ctrl.core_running*]
 set core_running_sync [get_pins u_reset_ctrl.u_core_side_sync.stage1*/D]
-set_max_delay $core_period -ignore_clock_latency -from $core_running -to $core_running_sync
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_running -to $core_running_sync
 set_false_path -hold -from $core_running -to $core_running_sync
 
 # reset hand-shake: the stream side's hold on the core side's reset synchronisers
 set buffers_live [get_cells u_reset_ctrl.buffers_live*]
 set core_reset_syncs [get_pins {u_reset_ctrl.u_core_reset_sync.*/RESET_B u_reset_ctrl.u_buffer_reset_sync.*/RESET_B}]
-set_max_delay $core_period -ignore_clock_latency -from $buffers_live -to $core_reset_syncs
+set_max_delay $crossing_bound -ignore_clock_latency -from $buffers_live -to $core_reset_syncs
 set_false_path -hold -from $buffers_live -to $core_reset_syncs
