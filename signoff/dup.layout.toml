@@ -1,5 +1,59 @@
+[files]
+synth = "build/dup/synth.v"
+def = "build/dup/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched after global placement; scan_out is tied low in the RTL"
+
+# crossing buffers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.*.wr_gray", "u_crossing.*.rd_gray"]
+reason = "Gray pointers of the guide, ToF and depth buffers, two flops into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.*.memory"]
+reason = "buffer words, read only once the write pointer that covers them has passed its synchroniser"
+
+# reset hand-shake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.core_running"]
+reason = "the core side's run flag into the stream side"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n", "u_reset_ctrl.buffers_live"]
+modes = ["func"]
+reason = "reset pins and the stream side's hold, asserted at once and released through a reset synchroniser in each clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_reset_ctrl.u_core_pin_sync.*"]
+modes = ["func"]
+reason = "core_rst_n seen by the stream side through two fab_clk flops"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fab_rst_n", "u_reset_ctrl.buffers_live"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronisers, so the pins reach the flops directly and are held during shift"
