@@ -6,10 +6,10 @@ read_lef $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 read_lef $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 read_def $::env(DEF_IN)
 
-set block [ord::get_db_block]
-set resolution [expr {[[$block getDieArea] dx] / 1600.0 / [$block getDbUnitsPerMicron]}]
+# cells and macros, without the supply straps that would cover them
+set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
 if {[info exists ::env(IMAGE_AREA)]} {
-    save_image -area $::env(IMAGE_AREA) -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_OUT)
+    save_image -area $::env(IMAGE_AREA) -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE_OUT)
 } else {
-    save_image -resolution $resolution $::env(IMAGE_OUT)
+    save_image -width 1000 {*}$options $::env(IMAGE_OUT)
 }
