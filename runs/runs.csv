@@ -1,0 +1,4 @@
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_mm2,note
+001-first-synthesis,67fc597,synthesis,-1.161,-982.0,,,,202761,4.162,synthesis timing without layout; cells 3.019 mm2 and macros 1.143 mm2; RTL of 91c31bd with the top level and drain from the working tree
+002-first-placement,67fc597,placement,0.021,0.00,-0.66,0.098,not routed,221068,4.699,slow corner with ideal clocks and estimated parasitics; hold before the clock tree
+002-first-placement,67fc597,clock tree (trial),-0.010,-0.01,0.10,,not routed,,,estimated parasitics after the tree and its repair; not a target of this run
