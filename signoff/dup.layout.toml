@@ -43,17 +43,4 @@ reason = "the core side's run flag into the stream side"
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n", "u_reset_ctrl.buffers_live"]
 modes = ["func"]
-reason = "reset pins and the stream side's hold, asserted at once and released through a reset synchroniser in each clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n"]
-to = ["u_reset_ctrl.u_core_pin_sync.*"]
-modes = ["func"]
-reason = "core_rst_n seen by the stream side through two fab_clk flops"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fab_rst_n", "u_reset_ctrl.buffers_live"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronisers, so the pins reach the flops directly and are held during shift"
+reason = "reset pins and the stream side's hold on the core side, asserted at once and released through a reset synchroniser in each clock; core_rst_n also reaches the stream side through two fab_clk flops"
