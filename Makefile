@@ -61,7 +61,7 @@ check-floorplan: $(DUP_BUILD)/place.def
 		--config flow/config.mk $(addprefix --lef ,$(LEFS))
 
 early: $(DUP_BUILD)/place.def
-	signoff run signoff/dup.toml --early $(DUP_BUILD)/place.def --out build/flow/early
+	signoff run signoff/dup.toml -j 4 --early $(DUP_BUILD)/place.def --out build/flow/early
 
 picture: $(DUP_BUILD)/place.def
 	QT_QPA_PLATFORM=offscreen DEF_IN=$(DUP_BUILD)/place.def IMAGE_OUT=$(DUP_BUILD)/place.png openroad -exit -no_splash flow/picture.tcl
