@@ -146,6 +146,12 @@ constrained and exceptions passing in both modes::
     PASS  sdc          21 of 21 items passed
     figures: timed_endpoints=1.2224e+05 exceptions=16 excepted_endpoints=1026 max_delays_ns=6.451
 
+The crossings check of sign-off (``--only crossings``) on the placed netlist
+first failed on two entries that matched nothing: a separate entry for
+``core_rst_n`` into the stream side's synchroniser, whose path the reset entry
+had already taken, and an entry for shift mode, which the check does not
+search. With these folded into one reset entry it passed 6 of 6 items.
+
 Not done
 ========
 
