@@ -239,8 +239,9 @@ during a reset.
      - 8 ``fab_clk`` cycles and 8 ``core_clk`` cycles
      - The solver side is reset at once. The stream side sees the reset
        through a synchroniser and, on ``fab_clk`` edges only, drops every
-       ``tready`` and ``depth_tvalid``, empties the crossing buffers and
-       abandons the tile in flight. Its framing state is kept.
+       ``tready`` and ``depth_tvalid`` within 4 ``fab_clk`` cycles of the
+       assertion, empties the crossing buffers and abandons the tile in
+       flight. Its framing state is kept.
 
 After either reset the stream side raises ``tready`` only once the solver side
 is out of reset, within 16 ``fab_clk`` cycles of the later release. No port
@@ -249,7 +250,8 @@ accepts or offers a beat while the logic behind it is in reset.
 An output packet that a reset cuts is not completed; the consumer sees it end
 without ``tlast``. After a reset of ``core_rst_n`` alone, the rest of an input
 packet that the reset interrupted is accepted and discarded, so that its later
-beats are not taken as a new tile. Those beats are not counted as errors. The
+beats are not taken as a new tile. Those beats have no effect: they are not
+counted as errors, and a configuration beat among them is not applied. The
 configuration registers return to their defaults on either reset.
 
 Scan
@@ -258,7 +260,9 @@ Scan
 With ``scan_mode`` high the reset synchronisers are bypassed, so both resets
 act directly, and every SRAM is disabled. ``scan_en`` high shifts the 64
 chains, each of at most 500 flip-flops and within one clock domain, and holds
-every clock gate open. Shift runs at 25 MHz on both clock pins.
+every clock gate open. Chains 0 to 3 hold the ``fab_clk`` flip-flops and
+chains 4 to 63 the ``core_clk`` flip-flops. Shift runs at 25 MHz on both clock
+pins.
 
 Resources shared between requests
 =================================
