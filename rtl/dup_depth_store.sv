@@ -32,15 +32,12 @@ module dup_depth_store
     // read address register
     logic                      read_enable_q;
     logic [SRAM_ADDR_BITS-1:0] read_address_q;
-    logic                      read_pending;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         read_enable_q <= 1'b0;
-        read_pending <= 1'b0;
       end else begin
         read_enable_q <= read_enable[b / 4];
-        read_pending <= read_enable_q;
       end
     end
 
@@ -109,10 +106,10 @@ module dup_depth_store
       .write_mask   (write_mask_q)
     );
 
+    // taken every cycle, because an enable would put a hold multiplexer into the
+    // access path. the word is needed only in the cycle after its read
     always_ff @(posedge clk) begin
-      if (read_pending) begin
-        read_data[b] <= macro_data;
-      end
+      read_data[b] <= macro_data;
     end
 
     // the macro resolves no collision between its ports

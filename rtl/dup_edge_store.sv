@@ -56,17 +56,14 @@ module dup_edge_store
     logic                      access;
     logic                      write;
     logic [SRAM_ADDR_BITS-1:0] address;
-    logic                      read_pending;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         access <= 1'b0;
         write <= 1'b0;
-        read_pending <= 1'b0;
       end else begin
         access <= read_enable[b] || (flush && buffer_valid[b]);
         write <= flush && buffer_valid[b];
-        read_pending <= access && !write;
       end
     end
 
@@ -91,10 +88,10 @@ module dup_edge_store
       .read_data (macro_data)
     );
 
+    // taken every cycle, because an enable would put a hold multiplexer into the
+    // access path. the word is needed only in the cycle after its read
     always_ff @(posedge clk) begin
-      if (read_pending) begin
-        read_data[b] <= macro_data;
-      end
+      read_data[b] <= macro_data;
     end
 
   end
