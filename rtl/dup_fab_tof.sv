@@ -118,9 +118,13 @@ module dup_fab_tof
 
       if (beat_pop && beat_kind == BEAT_HEADER) begin
         header_seen <= 1'b1;
+      end
+
+      // every packet end arms the long-packet count, an empty one too
+      if (beat_pop && closes) begin
+        long_armed <= 1'b1;
+      end else if (beat_pop && beat_kind == BEAT_HEADER) begin
         long_armed <= 1'b0;
-      end else if (beat_pop && beat_kind == BEAT_SAMPLE && closes) begin
-        long_armed <= at_end;
       end else if (beat_pop && beat_kind == BEAT_SAMPLE && !open && run) begin
         long_armed <= 1'b0;
       end

@@ -17,6 +17,7 @@ module dup_reset_ctrl (
   logic core_side_running;
   logic buffers_live;
   logic run;
+  logic stop;
   logic core_side_in_n;
   logic core_buffer_in_n;
 
@@ -42,24 +43,28 @@ module dup_reset_ctrl (
     .q(core_side_running)
   );
 
-  // hand-shake: hold with the buffers cleared, release the core side once it
-  // is seen in reset, then run once it is seen out of reset
+  // hand-shake: hold with the buffers cleared while the pin is low, release
+  // the core side, then run once it is seen out of reset
+  assign stop = !core_pin_released || (run && !core_side_running);
+
   always_ff @(posedge fab_clk or negedge fab_side_rst_n) begin
     if (!fab_side_rst_n) begin
       buffers_live <= 1'b0;
       run <= 1'b0;
-    end else if (!core_pin_released || (run && !core_side_running)) begin
+    end else if (stop) begin
       buffers_live <= 1'b0;
       run <= 1'b0;
     end else if (!buffers_live) begin
-      buffers_live <= !core_side_running;
+      buffers_live <= 1'b1;
     end else begin
       run <= core_side_running;
     end
   end
 
+  // the ports stop on the edge after the synchroniser shows the reset, a cycle
+  // ahead of the hold, to keep within four fab_clk cycles of the assertion
   assign fab_buffer_clear = !buffers_live;
-  assign stream_run = run;
+  assign stream_run = run && !stop;
 
   // core domain, asserted at once by either pin through the hold
   assign core_side_in_n = core_rst_n && (scan_mode ? fab_rst_n : buffers_live);

@@ -161,6 +161,7 @@ module fab_framing_tb;
   function automatic void tof_close();
     tof_open = 0;
     tof_discard = 0;
+    tof_long_armed = 1;
   endfunction
 
   // a beat framed while the solver side is held writes nothing
@@ -184,7 +185,7 @@ module fab_framing_tb;
         tof_discard = !beat.last;
         tof_count = 0;
         tof_header_seen = 1;
-        tof_long_armed = 0;
+        tof_long_armed = beat.last;
         note("tof packet opened in hold");
       end
       default: begin
