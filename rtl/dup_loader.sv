@@ -72,17 +72,17 @@ module dup_loader
   assign guide_offered = guide_valid && running;
   assign tof_offered = tof_valid && running;
 
-  // unit clocks
+  // unit clocks, open through reset so that the registers below see its level
   dup_clock_gate u_guide_gate (
     .clk(clk),
-    .enable(guide_release || !guide_idle || (guide_offered && guide_accepting)),
+    .enable(!running || guide_release || !guide_idle || (guide_offered && guide_accepting)),
     .test_enable(scan_en),
     .gated_clk(guide_clk)
   );
 
   dup_clock_gate u_tof_gate (
     .clk(clk),
-    .enable(tof_release || !tof_idle || (tof_offered && tof_accepting)),
+    .enable(!running || tof_release || !tof_idle || (tof_offered && tof_accepting)),
     .test_enable(scan_en),
     .gated_clk(tof_clk)
   );

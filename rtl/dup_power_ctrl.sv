@@ -15,13 +15,17 @@ module dup_power_ctrl (
   logic       busy;
   logic [2:0] idle_count;
 
+  // The gate stays open through reset, so that every register below it sees
+  // clock edges while its reset is asserted, also where a simulator starts
+  // with the reset already low and sees no falling edge.
+
   // the buffers' read sides run on the free clock, so the enable follows
   // them without a register and no pop falls on an edge that the loader misses
   assign busy = loader_busy || solver_busy || drain_busy || guide_waiting || tof_waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      idle_count <= '0;
+      idle_count <= IDLE_CYCLES;
     end else if (busy) begin
       idle_count <= IDLE_CYCLES;
     end else if (idle_count != 3'd0) begin
