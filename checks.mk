@@ -1,0 +1,42 @@
+include tools/sim.mk
+
+CHECKS_BUILD ?= $(CURDIR)/build/checks
+
+# the latest layout of the flow, the placed one until a routed one exists
+CHECK_DEF ?= $(lastword $(DUP_BUILD)/place.def $(wildcard $(DUP_BUILD)/cts.def $(DUP_BUILD)/route.def $(DUP_BUILD)/final.def))
+CHECK_NETLIST ?= $(CHECKS_BUILD)/netlist.v
+
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS = $(KIT_MODELS)/sg13g2_stdcell.v $(KIT_MODELS)/sg13g2_udp.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+FAB_SCAN_CHAINS = $(shell sed -n 's/^set fab_scan_chains \([0-9]*\).*/\1/p' constraints/common.sdc)
+SCAN_CHAIN_LIMIT = 500
+
+.PHONY: scan-shift checks-layout
+
+# The layout is copied before its netlist is written, so that a flow run in
+# between cannot give the checks two different layouts.
+checks-layout: $(CHECK_DEF)
+	mkdir -p $(CHECKS_BUILD)
+	cp $(CHECK_DEF) $(CHECKS_BUILD)/layout.def
+	DEF_IN=$(CHECKS_BUILD)/layout.def NETLIST_OUT=$(CHECKS_BUILD)/netlist.v \
+		openroad -exit -no_splash -threads 4 tests/scan/netlist.tcl > $(CHECKS_BUILD)/netlist.log 2>&1
+	@echo "checks: netlist of $(CHECK_DEF)"
+
+# scan shift through every chain
+scan-shift: checks-layout
+	@status=0; \
+	python3 tests/scan/trace_chains.py $(CHECK_NETLIST) $(addprefix --lef ,$(LEFS)) --fab-chains $(FAB_SCAN_CHAINS) \
+		--limit $(SCAN_CHAIN_LIMIT) --out $(CHECKS_BUILD)/chains.txt > $(CHECKS_BUILD)/chains.log 2>&1 || status=1; \
+	grep -v '^scan: chain ' $(CHECKS_BUILD)/chains.log; \
+	start=$$(date +%s); \
+	$(GATE_SIM) $(call GATE_SIM_LIBRARY,$(CELL_MODELS)) $(call GATE_SIM_TOP,scan_shift_tb) \
+		$(CHECK_NETLIST) tests/scan/scan_shift_tb.sv +chains=$(CHECKS_BUILD)/chains.txt +limit=$(SCAN_CHAIN_LIMIT) \
+		> $(CHECKS_BUILD)/scan_shift.log 2>&1 || status=1; \
+	grep 'SCAN' $(CHECKS_BUILD)/scan_shift.log; \
+	grep -q '^SCAN PASS' $(CHECKS_BUILD)/scan_shift.log || status=1; \
+	echo "scan: shift simulation took $$(( $$(date +%s) - start )) s"; \
+	exit $$status
