@@ -4,6 +4,7 @@ CHECKS_BUILD ?= $(CURDIR)/build/checks
 
 # the latest layout of the flow, the placed one until a routed one exists
 CHECK_DEF ?= $(lastword $(DUP_BUILD)/place.def $(wildcard $(DUP_BUILD)/cts.def $(DUP_BUILD)/route.def $(DUP_BUILD)/final.def))
+CHECK_SPEF ?= $(if $(filter %/final.def,$(CHECK_DEF)),$(wildcard $(RESULTS)/6_final.spef))
 CHECK_NETLIST ?= $(CHECKS_BUILD)/netlist.v
 
 KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -14,11 +15,12 @@ CELL_MODELS = $(KIT_MODELS)/sg13g2_stdcell.v $(KIT_MODELS)/sg13g2_udp.v \
 
 FAB_SCAN_CHAINS = $(shell sed -n 's/^set fab_scan_chains \([0-9]*\).*/\1/p' constraints/common.sdc)
 SCAN_CHAIN_LIMIT = 500
+IDLE_POWER_LIMIT_PCT = 15
 
-.PHONY: scan-shift checks-layout
+.PHONY: scan-shift idle-power checks-layout
 
 # The layout is copied before its netlist is written, so that a flow run in
-# between cannot give the checks two different layouts.
+# between cannot give the simulation and the power analysis two different layouts.
 checks-layout: $(CHECK_DEF)
 	mkdir -p $(CHECKS_BUILD)
 	cp $(CHECK_DEF) $(CHECKS_BUILD)/layout.def
@@ -40,3 +42,15 @@ scan-shift: checks-layout
 	grep -q '^SCAN PASS' $(CHECKS_BUILD)/scan_shift.log || status=1; \
 	echo "scan: shift simulation took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+
+# idle and full-load power from the workload on the netlist
+WORKLOAD_SIM = $(GATE_SIM) $(call GATE_SIM_LIBRARY,$(CELL_MODELS)) $(call GATE_SIM_TOP,power_tb) \
+	$(CHECK_NETLIST) tb/dup_tb.sv tests/power/power_tb.sv +test=workload
+POWER_ANALYSIS = openroad -exit -no_splash -threads 2 tests/power/power.tcl
+
+idle-power: checks-layout
+	python3 tests/power/idle_power.py --simulate "$(WORKLOAD_SIM)" \
+		--activity "$(call GATE_SIM_ACTIVITY,{saif},power_tb.bench.dut,{from_ps})" \
+		--power "$(POWER_ANALYSIS)" --def $(CHECKS_BUILD)/layout.def --spef "$(CHECK_SPEF)" \
+		--netlist $(CHECK_NETLIST) $(addprefix --lef ,$(LEFS)) --design dup \
+		--limit-pct $(IDLE_POWER_LIMIT_PCT) --out $(CHECKS_BUILD)/power
