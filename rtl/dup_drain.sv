@@ -57,9 +57,11 @@ module dup_drain
   assign drain_busy = active;
   assign drain_row_request = rows_held < 2'd2;
 
+  // open through reset, so that the registers below see its level also where
+  // the reset is already low when simulation starts
   dup_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(active || drain_row_grant || drain_group_valid),
+    .enable(!rst_n || active || drain_row_grant || drain_group_valid),
     .test_enable(scan_en),
     .gated_clk(drain_clk)
   );
