@@ -45,14 +45,32 @@ export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_macro_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SRAM_CLOCK_LEAD = 0.5
-export SRAM_CLOCK_REACH = 300
+export SRAM_CLOCK_TOLERANCE = 0.1
+export SRAM_CLOCK_SEGMENT = 700
+
+# Skew is held to the 300 ps about the mean within which sign-off wants the
+# port registers. The 5% derates on each side of a tree branch cost a tenth of
+# its delay, so insertion is held to half a core_clk period.
+export CLOCK_SKEW_LIMIT = 0.3
+export CLOCK_INSERTION_LIMIT = 3.2
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+
+# detailed route and fill; decap cells break the kit's rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/post_fill.tcl
 
 # repair
 export HOLD_SLACK_MARGIN = 0.1
+
+# Cells are 42 of the 56% at the floorplan, and the tree and repairs may add a
+# fifth to them before the layout counts as bloated.
+export UTILISATION_LIMIT = 65
 export SKIP_REPORT_METRICS = 1

@@ -1,5 +1,5 @@
 # The SRAM clock pins leave the clock net while the tree is built, so that the
-# builder balances only the registers. post_cts.tcl hangs them on the tree
+# builder balances only the registers. sram_clocks.tcl hangs them on the tree
 # again, ahead of the register leaves.
 set block [ord::get_db_block]
 set ::macro_clock_pins {}

@@ -1,0 +1,2 @@
+# the layer settings as they stand, not as the floorplan stored them
+source $::env(FASTROUTE_TCL)
