@@ -202,6 +202,12 @@ def flat_image(colour):
     return [colour] * GUIDE_BEATS
 
 
+def row_steps_image(step):
+    # grey rises by step in each channel every four rows, so each coarse pixel
+    # has codes 0 across and the code of distance 3 * step down
+    return [rgb(*[20 + step * (y // 4)] * 3) for y in range(HEIGHT) for x in range(WIDTH)]
+
+
 # ToF samples
 
 def sample_position(number):
@@ -573,6 +579,13 @@ def pairing():
 
     colours, samples = scene(rng, "objects")
     add_tile(run, 3, colours, samples)
+
+    # one-beat guide packets, each a guide error and a discard, take both counts
+    # past their saturation at 255
+    for _ in range(256):
+        run.guide += guide_packet(250, colours, 1)
+    colours, samples = scene(rng, "gradient")
+    add_tile(run, 4, colours, samples, counts=(256, 0, 256))
     return run
 
 
@@ -591,6 +604,13 @@ def numeric():
     colours, samples = scene(rng, "texture")
     add_tile(run, 65, colours, [(65535, 255) if n % 3 else (0, 255) for n in range(SAMPLES)],
              settings(-2, 2, 2, 2))
+
+    # With lambda 8, codes 0 across and 3 down and c = 71, every coarse pixel
+    # off the border has D = 71 + 2 * 2048 + 2 * 256 = 4679. That is the one
+    # denominator whose reciprocal moves by a unit when the square of E is off
+    # in its low bits, and the deep depths put many quotients near a step.
+    samples = [(run.rng.randrange(40000, 65000), 71) for _ in range(SAMPLES)]
+    add_tile(run, 66, row_steps_image(3), samples, settings(3, 32, 2, 2))
     return run
 
 
