@@ -74,6 +74,10 @@ Wrappers
        inputs inactive, the macro disabled while ``scan_mode`` is high
      - RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist
 
+Every clock gate over registers that have a reset stays open while that
+reset is asserted, so that the registers see the reset level on a clock edge
+also where a simulation starts with the reset already low.
+
 Input buffer entries
 ====================
 
