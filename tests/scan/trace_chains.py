@@ -131,6 +131,8 @@ def main():
         length = len(members)
         if fault:
             failures.append(f"chain {chain}: {fault}")
+        elif length == 0:
+            failures.append(f"chain {chain}: scan_in[{chain}] reaches scan_out[{chain}] through no flip-flop")
         elif length > args.limit:
             failures.append(f"chain {chain}: {length} flip-flops, over the limit of {args.limit}")
         foreign = {}
