@@ -2,9 +2,14 @@ include tools/sim.mk
 
 CHECKS_BUILD ?= $(CURDIR)/build/checks
 
-# the latest layout of the flow, the placed one until a routed one exists
-CHECK_DEF ?= $(lastword $(DUP_BUILD)/place.def $(wildcard $(DUP_BUILD)/cts.def $(DUP_BUILD)/route.def $(DUP_BUILD)/final.def))
-CHECK_SPEF ?= $(if $(filter %/final.def,$(CHECK_DEF)),$(wildcard $(RESULTS)/6_final.spef))
+# The latest layout of the flow, the placed one until a routed one exists,
+# chosen once so that a flow run during the checks cannot change the choice.
+ifndef CHECK_DEF
+CHECK_DEF := $(lastword $(DUP_BUILD)/place.def $(wildcard $(DUP_BUILD)/cts.def $(DUP_BUILD)/route.def $(DUP_BUILD)/final.def))
+endif
+ifndef CHECK_SPEF
+CHECK_SPEF := $(if $(filter %/final.def,$(CHECK_DEF)),$(wildcard $(RESULTS)/6_final.spef))
+endif
 CHECK_NETLIST ?= $(CHECKS_BUILD)/netlist.v
 
 KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -24,9 +29,10 @@ IDLE_POWER_LIMIT_PCT = 15
 checks-layout: $(CHECK_DEF)
 	mkdir -p $(CHECKS_BUILD)
 	cp $(CHECK_DEF) $(CHECKS_BUILD)/layout.def
+	$(if $(CHECK_SPEF),cp $(CHECK_SPEF) $(CHECKS_BUILD)/layout.spef,rm -f $(CHECKS_BUILD)/layout.spef)
 	DEF_IN=$(CHECKS_BUILD)/layout.def NETLIST_OUT=$(CHECKS_BUILD)/netlist.v \
 		openroad -exit -no_splash -threads 4 tests/scan/netlist.tcl > $(CHECKS_BUILD)/netlist.log 2>&1
-	@echo "checks: netlist of $(CHECK_DEF)"
+	@echo "checks: netlist of $(CHECK_DEF)$(if $(CHECK_SPEF), with $(CHECK_SPEF))"
 
 # scan shift through every chain
 scan-shift: checks-layout
@@ -51,6 +57,6 @@ POWER_ANALYSIS = openroad -exit -no_splash -threads 2 tests/power/power.tcl
 idle-power: checks-layout
 	python3 tests/power/idle_power.py --simulate "$(WORKLOAD_SIM)" \
 		--activity "$(call GATE_SIM_ACTIVITY,{saif},power_tb.bench.dut,{from_ps})" \
-		--power "$(POWER_ANALYSIS)" --def $(CHECKS_BUILD)/layout.def --spef "$(CHECK_SPEF)" \
+		--power "$(POWER_ANALYSIS)" --def $(CHECKS_BUILD)/layout.def --spef "$(if $(CHECK_SPEF),$(CHECKS_BUILD)/layout.spef)" \
 		--netlist $(CHECK_NETLIST) $(addprefix --lef ,$(LEFS)) --design dup \
 		--limit-pct $(IDLE_POWER_LIMIT_PCT) --out $(CHECKS_BUILD)/power

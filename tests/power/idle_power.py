@@ -41,8 +41,13 @@ def figures(log):
 def read_power(report):
     groups = {}
     annotated = None
+    unmatched = 0
     with open(report) as text:
         for line in text:
+            if "STA-1652" in line:
+                unmatched += 1
+            if line.startswith("[ERROR"):
+                raise SystemExit(f"power: {report}: {line.strip()}")
             match = ROW.match(line.strip())
             if match and match.group(1) in GROUPS:
                 groups[match.group(1)] = [float(value) for value in match.groups()[1:]]
@@ -52,7 +57,7 @@ def read_power(report):
     missing = [group for group in GROUPS if group not in groups]
     if missing or annotated is None:
         raise SystemExit(f"power: {report} lacks {', '.join(missing) or 'the annotation count'}")
-    return groups, annotated
+    return groups, annotated, unmatched
 
 
 def main():
@@ -129,8 +134,10 @@ def main():
         return 1
 
     power = {}
+    unmatched = 0
     for window in windows:
-        groups, annotated = read_power(os.path.join(args.out, f"{window}_power.rpt"))
+        groups, annotated, missed = read_power(os.path.join(args.out, f"{window}_power.rpt"))
+        unmatched = max(unmatched, missed)
         if annotated != pins[window]:
             print(f"power: {window} window annotates {annotated} of the {pins[window]} pins it was given")
             return 1
@@ -147,7 +154,10 @@ def main():
         print(f"{window:8} {1e3 * groups['Sequential'][3]:12.3f} {1e3 * groups['Combinational'][3]:14.3f} "
               f"{1e3 * groups['Clock'][3]:10.3f} {1e3 * cells:10.3f} {1e3 * groups['Macro'][3]:10.3f}")
     ratio = 100.0 * power["idle"][0] / power["full"][0]
-    verdict = "PASS" if ratio <= args.limit_pct else "FAIL"
+    verdict = "PASS" if ratio <= args.limit_pct and not unmatched else "FAIL"
+    if unmatched:
+        print(f"power: {unmatched} warnings of parasitic nodes that the layout lacks (the analysis stops printing at 1000), "
+              "so the parasitics of those nets are incomplete")
     print(f"IDLE POWER {verdict} idle {1e3 * power['idle'][0]:.3f} mW, full load {1e3 * power['full'][0]:.3f} mW, "
           f"ratio {ratio:.2f}% (limit {args.limit_pct:g}%), SRAM macros excluded, {time.time() - started:.0f} s")
     return 0 if verdict == "PASS" else 1
