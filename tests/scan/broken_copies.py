@@ -34,7 +34,7 @@ def main():
     instances, loads, drivers, ports = read_netlist(args.netlist, cells, outputs)
     with open(args.netlist) as netlist:
         text = netlist.read()
-    chains = {chain: trace(chain, instances, loads, drivers, ports, 500, {})[0] for chain in (17, 18, 30)}
+    chains = {chain: trace(chain, instances, loads, drivers, ports, 500)[0] for chain in (17, 18, 30)}
     os.makedirs(args.out, exist_ok=True)
 
     def port_driver(port):

@@ -13,8 +13,7 @@ CLOCK_GATE = re.compile(r"^sg13g2_slgcp_\d+$")
 
 
 def is_scan_flop(instance):
-    master, pins = instance
-    return master.startswith("sg13g2_sdf")
+    return instance[0].startswith("sg13g2_sdf")
 
 
 def next_stops(net, instances, loads):
@@ -68,7 +67,7 @@ def clock_root(net, instances, drivers, ports, cache):
     return root
 
 
-def trace(chain, instances, loads, drivers, ports, limit, clock_cache):
+def trace(chain, instances, loads, drivers, ports, limit):
     port_in = f"scan_in[{chain}]"
     net = port_in
     inverted = 0
@@ -126,7 +125,7 @@ def main():
     clock_cache = {}
     for chain in range(chains):
         expected = "fab_clk" if chain < args.fab_chains else "core_clk"
-        members, end, inverted, fault = trace(chain, instances, loads, drivers, ports, args.limit, clock_cache)
+        members, _, inverted, fault = trace(chain, instances, loads, drivers, ports, args.limit)
         covered.update(members)
         length = len(members)
         if fault:
