@@ -373,3 +373,16 @@ Tile time
 With 16 lanes and the default sweeps a tile takes at most 7,400 core cycles
 between consecutive status packets in a sustained stream. The guide input
 alone takes 2,560 fab_clk cycles (3,968 core cycles) a tile.
+
+Idle power
+----------
+
+With no tile in flight and both clocks running, standard-cell power must be
+at most 15% of that at full load. The root clock gate stops the whole solver
+side while no tile is loading, solving or draining and both input buffers are
+empty, so only the power control, the buffer synchronisers and the stream side
+are clocked. The ratio is measured at the typical corner on the final netlist,
+with the activity of the sustained testbench run: full load is the interval
+between the status beats of the first and the fourth tile, and idle is a
+window of 10 us with both clocks running after the last tile. SRAM power is
+reported apart and not counted in the ratio.
