@@ -65,12 +65,12 @@ BREAKS = [
      "has_main = !header_seen || long_armed;", "has_main = long_armed;",
      "samples before any header count one error each"),
     ("fab_framing_tb", "dup_fab_tof.sv",
-     "        long_armed <= at_end;", "        long_armed <= 1'b0;",
-     "samples after a complete ToF packet count one error"),
+     "        long_armed <= 1'b1;", "        long_armed <= 1'b0;",
+     "samples after an ended ToF packet count one error"),
     ("fab_framing_tb", "dup_fab_tof.sv",
      "      end else if (beat_pop && beat_kind == BEAT_SAMPLE && !open && run) begin\n        long_armed <= 1'b0;\n",
      "      end else if (beat_pop && beat_kind == BEAT_SAMPLE && !open && run) begin\n",
-     "samples after a complete ToF packet count only one error"),
+     "samples after an ended ToF packet count only one error"),
     ("fab_framing_tb", "dup_fab_tof.sv",
      "      end else if (!run && open) begin\n        discard <= 1'b1;",
      "      end else if (!run && open) begin\n        discard <= 1'b0;",
@@ -89,8 +89,8 @@ BREAKS = [
      "assign rd_take = rd_pop && !rd_empty;", "assign rd_take = rd_pop;",
      "no read from an empty buffer"),
     ("stream_reset_tb", "dup_reset_ctrl.sv",
-     "buffers_live <= !core_side_running;", "buffers_live <= 1'b1;",
-     "core side released only after it was seen in reset"),
+     "assign stream_run = run && !stop;", "assign stream_run = run;",
+     "ports fall within four fab_clk cycles of a core reset"),
     ("stream_reset_tb", "dup_reset_ctrl.sv",
      "run <= core_side_running;", "run <= 1'b1;",
      "tready rises only once the solver side is out of reset"),
@@ -126,7 +126,16 @@ BREAKS = [
     ("drain_tb", "dup_power_ctrl.sv",
      "    end else if (idle_count != 3'd0) begin\n      idle_count <= idle_count - 3'd1;\n", "",
      "root gate closes after a few idle cycles"),
+    ("xcheck", "dup_fab_output.sv",
+     "      depth_tlast <= 1'b0;\n", "",
+     "depth_tlast known after reset"),
+    ("xcheck", "dup_fab_port.sv",
+     "      tready <= 1'b0;\n", "",
+     "tready known after reset"),
 ]
+
+# the four-state check has its own folder
+BENCH_DIRS = {"xcheck": ROOT / "tests" / "xcheck"}
 
 
 def main():
@@ -152,13 +161,13 @@ def main():
             continue
         source.write_text(original.replace(text, replacement))
         run = subprocess.run(
-            ["make", "-C", str(HERE), bench, f"RTL={copy / 'rtl'}", f"BUILD={copy / 'build'}",
+            ["make", "-C", str(BENCH_DIRS.get(bench, HERE)), bench, f"RTL={copy / 'rtl'}", f"BUILD={copy / 'build'}",
              f"SEEDS={args.seeds}"],
             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         (copy / "run.log").write_text(run.stdout)
         if run.returncode == 0:
             results.append((rule, "MISSED"))
-        elif ": FAIL" in run.stdout:
+        elif ": FAIL" in run.stdout or "XCHECK FAIL" in run.stdout:
             results.append((rule, "caught"))
         else:
             results.append((rule, "does not build"))

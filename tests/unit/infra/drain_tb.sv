@@ -227,7 +227,7 @@ module drain_tb;
     for (int tile = 0; tile < tiles; tile++) begin
       repeat ($urandom_range(1) != 0 ? $urandom_range(60, 30) : $urandom_range(3)) @(negedge core_clk);
       tile_announced = 1'b1;
-      while (solver_tile == tile) begin
+      while (solver_tile == tile && $realtime < 2_000_000) begin
         @(negedge core_clk);
       end
       if (tile == 2) begin

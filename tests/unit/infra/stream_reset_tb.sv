@@ -9,13 +9,14 @@ module stream_reset_tb;
   // clocks and pins
   logic core_clk = 1'b0;
   logic fab_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic fab_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic fab_rst_n = 1'b1;
 
   real core_period;
   real fab_phase;
   real core_phase;
   bit  clocks_set = 0;
+  bit  started = 0;
 
   initial begin
     wait (clocks_set);
@@ -219,47 +220,49 @@ module stream_reset_tb;
   end
 
   always @(negedge fab_clk) begin
-    if (guide_taken) begin
-      guide_position++;
-      if (guide_position == GUIDE_BEATS) begin
-        guide_position = 0;
-        guide_tile++;
+    if (started) begin
+      if (guide_taken) begin
+        guide_position++;
+        if (guide_position == GUIDE_BEATS) begin
+          guide_position = 0;
+          guide_tile++;
+        end
       end
+      if (tof_taken) begin
+        tof_position++;
+        if (tof_position == TOF_BEATS) begin
+          tof_position = 0;
+          tof_tile++;
+        end
+      end
+      if (!fab_rst_n || fab_reset_seen) begin
+        fab_reset_seen = 0;
+        guide_tvalid <= 1'b0;
+        tof_tvalid <= 1'b0;
+        if (guide_position != 0) begin
+          guide_tile++;
+          guide_position = 0;
+        end
+        if (tof_position != 0) begin
+          tof_tile++;
+          tof_position = 0;
+        end
+      end else begin
+        if (!guide_tvalid || guide_taken) begin
+          guide_tvalid <= $urandom_range(99) < guide_rate;
+          guide_tdata <= guide_beat(guide_tile, guide_position);
+          guide_tlast <= guide_position == GUIDE_BEATS - 1;
+        end
+        if (!tof_tvalid || tof_taken) begin
+          tof_tvalid <= $urandom_range(99) < tof_rate;
+          tof_tdata <= tof_beat(tof_tile, tof_position);
+          tof_tlast <= tof_position == TOF_BEATS - 1;
+        end
+      end
+      guide_taken = 0;
+      tof_taken = 0;
+      depth_tready <= $urandom_range(99) < ready_rate;
     end
-    if (tof_taken) begin
-      tof_position++;
-      if (tof_position == TOF_BEATS) begin
-        tof_position = 0;
-        tof_tile++;
-      end
-    end
-    if (!fab_rst_n || fab_reset_seen) begin
-      fab_reset_seen = 0;
-      guide_tvalid <= 1'b0;
-      tof_tvalid <= 1'b0;
-      if (guide_position != 0) begin
-        guide_tile++;
-        guide_position = 0;
-      end
-      if (tof_position != 0) begin
-        tof_tile++;
-        tof_position = 0;
-      end
-    end else begin
-      if (!guide_tvalid || guide_taken) begin
-        guide_tvalid <= $urandom_range(99) < guide_rate;
-        guide_tdata <= guide_beat(guide_tile, guide_position);
-        guide_tlast <= guide_position == GUIDE_BEATS - 1;
-      end
-      if (!tof_tvalid || tof_taken) begin
-        tof_tvalid <= $urandom_range(99) < tof_rate;
-        tof_tdata <= tof_beat(tof_tile, tof_position);
-        tof_tlast <= tof_position == TOF_BEATS - 1;
-      end
-    end
-    guide_taken = 0;
-    tof_taken = 0;
-    depth_tready <= $urandom_range(99) < ready_rate;
   end
 
   // the solver side: entries out of the input buffers, depth entries in
@@ -277,35 +280,39 @@ module stream_reset_tb;
   bit released_since_reset = 0;
 
   always @(negedge core_clk) begin
-    guide_pop <= core_side_rst_n && $urandom_range(99) < pop_rate;
-    tof_pop <= core_side_rst_n && $urandom_range(99) < pop_rate;
-    if (!core_side_rst_n) begin
-      out_valid <= 1'b0;
-    end else if (!out_valid || out_ready) begin
-      out_valid <= $urandom_range(99) < push_rate;
-      out_entry <= depth_beat(depth_pushed);
+    if (started) begin
+      guide_pop <= core_side_rst_n && $urandom_range(99) < pop_rate;
+      tof_pop <= core_side_rst_n && $urandom_range(99) < pop_rate;
+      if (!core_side_rst_n) begin
+        out_valid <= 1'b0;
+      end else if (!out_valid || out_ready) begin
+        out_valid <= $urandom_range(99) < push_rate;
+        out_entry <= depth_beat(depth_pushed);
+      end
     end
   end
 
   always @(posedge core_clk) begin
-    if (core_side_rst_n && !core_side_before) begin
-      depth_release_number = depth_pushed;
-      released_since_reset = 1;
-      note("solver side released");
-    end
-    core_side_before = core_side_rst_n;
-    if (!core_side_rst_n) begin
-      guide_waiting_start = 1;
-      tof_waiting_start = 1;
-    end else begin
-      if (out_valid && out_ready) begin
-        depth_pushed++;
+    if (started) begin
+      if (core_side_rst_n && !core_side_before) begin
+        depth_release_number = depth_pushed;
+        released_since_reset = 1;
+        note("solver side released");
       end
-      if (guide_valid && guide_pop) begin
-        check_guide(guide_kind, guide_data);
-      end
-      if (tof_valid && tof_pop) begin
-        check_tof(tof_kind, tof_data);
+      core_side_before = core_side_rst_n;
+      if (!core_side_rst_n) begin
+        guide_waiting_start = 1;
+        tof_waiting_start = 1;
+      end else begin
+        if (out_valid && out_ready) begin
+          depth_pushed++;
+        end
+        if (guide_valid && guide_pop) begin
+          check_guide(guide_kind, guide_data);
+        end
+        if (tof_valid && tof_pop) begin
+          check_tof(tof_kind, tof_data);
+        end
       end
     end
   end
@@ -379,73 +386,77 @@ module stream_reset_tb;
   logic [33:0] depth_held_beat;
 
   always @(posedge fab_clk) begin
-    edges_since_core_reset++;
+    if (started) begin
+      edges_since_core_reset++;
 
-    // transfers, with the values from before the edge
-    if (guide_tvalid && guide_tready) begin
-      guide_taken = 1;
-      guide_last_tile = guide_tile;
-    end
-    if (tof_tvalid && tof_tready) begin
-      tof_taken = 1;
-      tof_last_tile = tof_tile;
-    end
-    // while the stream side stands, the packet of the last beat taken is dropped
-    if (!stream_run && !guide_tready) begin
-      guide_expected_tile = guide_last_tile + 1;
-    end
-    if (!stream_run && !tof_tready) begin
-      tof_expected_tile = tof_last_tile + 1;
-    end
-    if ((guide_tready || tof_tready || depth_tvalid) && !fab_rst_n) begin
-      fail("port active during the fabric reset");
-    end
-    if ((guide_tready || tof_tready || depth_tvalid) && core_reset_open && edges_since_core_reset > 5) begin
-      fail($sformatf("port active %0d fab_clk edges into a core reset", edges_since_core_reset));
-    end
-    if (guide_tready && !core_side_rst_n && edges_since_core_reset > 5) begin
-      fail("guide_tready high while the solver side is in reset");
-    end
+      // transfers, with the values from before the edge
+      if (guide_tvalid && guide_tready) begin
+        guide_taken = 1;
+        guide_last_tile = guide_tile;
+      end
+      if (tof_tvalid && tof_tready) begin
+        tof_taken = 1;
+        tof_last_tile = tof_tile;
+      end
+      // while the stream side stands, the packet of the last beat taken is dropped
+      if (!stream_run && !guide_tready) begin
+        guide_expected_tile = guide_last_tile + 1;
+      end
+      if (!stream_run && !tof_tready) begin
+        tof_expected_tile = tof_last_tile + 1;
+      end
+      if ((guide_tready || tof_tready || depth_tvalid) && !fab_rst_n) begin
+        fail("port active during the fabric reset");
+      end
+      // the specification allows 4 cycles; without metastability the
+      // synchroniser takes one less
+      if ((guide_tready || tof_tready || depth_tvalid) && core_reset_open && edges_since_core_reset > 3) begin
+        fail($sformatf("port active %0d fab_clk edges into a core reset", edges_since_core_reset));
+      end
+      if (guide_tready && !core_side_rst_n && edges_since_core_reset > 3) begin
+        fail("guide_tready high while the solver side is in reset");
+      end
 
-    // depth beats: in order, none lost outside a reset, held while refused
-    if (depth_held && fab_rst_n && !fab_reset_since_edge && !core_reset_open) begin
-      if (!depth_tvalid) begin
-        fail("depth_tvalid withdrawn without a reset");
-      end else if ({depth_tuser, depth_tlast, depth_tdata} !== depth_held_beat) begin
-        fail("depth beat changed while refused");
+      // depth beats: in order, none lost outside a reset, held while refused
+      if (depth_held && fab_rst_n && !fab_reset_since_edge && !core_reset_open) begin
+        if (!depth_tvalid) begin
+          fail("depth_tvalid withdrawn without a reset");
+        end else if ({depth_tuser, depth_tlast, depth_tdata} !== depth_held_beat) begin
+          fail("depth beat changed while refused");
+        end
       end
-    end
-    depth_held = depth_tvalid && !depth_tready;
-    depth_held_beat = {depth_tuser, depth_tlast, depth_tdata};
-    if (depth_tvalid && depth_tready) begin
-      int number;
-      number = int'(depth_tdata);
-      if ({depth_tuser, depth_tlast, depth_tdata} !== depth_beat(number)) begin
-        fail($sformatf("depth beat %h with tlast %b tuser %b is not one that was sent", depth_tdata, depth_tlast, depth_tuser));
-      end else if (number == depth_received + 1) begin
-        note("depth beat");
-      end else if (depth_waiting && number >= depth_release_number) begin
-        note("depth stream resumed after reset");
-      end else begin
-        fail($sformatf("depth beat %0d after %0d", number, depth_received));
+      depth_held = depth_tvalid && !depth_tready;
+      depth_held_beat = {depth_tuser, depth_tlast, depth_tdata};
+      if (depth_tvalid && depth_tready) begin
+        int number;
+        number = int'(depth_tdata);
+        if ({depth_tuser, depth_tlast, depth_tdata} !== depth_beat(number)) begin
+          fail($sformatf("depth beat %h with tlast %b tuser %b is not one that was sent", depth_tdata, depth_tlast, depth_tuser));
+        end else if (number == depth_received + 1) begin
+          note("depth beat");
+        end else if (depth_waiting && number >= depth_release_number) begin
+          note("depth stream resumed after reset");
+        end else begin
+          fail($sformatf("depth beat %0d after %0d", number, depth_received));
+        end
+        depth_received = number;
+        if (released_since_reset && number >= depth_release_number) begin
+          depth_waiting = 0;
+        end
       end
-      depth_received = number;
-      if (released_since_reset && number >= depth_release_number) begin
-        depth_waiting = 0;
-      end
-    end
-    fab_reset_since_edge = 0;
+      fab_reset_since_edge = 0;
 
-    // a core reset lasts, for the ports, until the stream side has stopped and
-    // run again
-    if (core_reset_open) begin
-      if (!stream_run && edges_since_core_reset > 5) begin
-        core_stop_seen = 1;
-      end else if (core_stop_seen) begin
-        core_reset_open = 0;
-      end else if (edges_since_core_reset > 40) begin
-        fail("core reset not seen by the stream side");
-        core_reset_open = 0;
+      // a core reset lasts, for the ports, until the stream side has stopped and
+      // run again
+      if (core_reset_open) begin
+        if (!stream_run && edges_since_core_reset > 5) begin
+          core_stop_seen = 1;
+        end else if (core_stop_seen) begin
+          core_reset_open = 0;
+        end else if (edges_since_core_reset > 40) begin
+          fail("core reset not seen by the stream side");
+          core_reset_open = 0;
+        end
       end
     end
   end
@@ -458,8 +469,10 @@ module stream_reset_tb;
   endfunction
 
   always @(guide_tready or tof_tready or depth_tvalid or depth_tdata or depth_tlast or depth_tuser) begin
-    if (fab_rst_n && $realtime > 0 && !on_fab_edge()) begin
-      fail("port output changed between fab_clk edges");
+    if (started) begin
+      if (fab_rst_n && $realtime > 0 && !on_fab_edge()) begin
+        fail("port output changed between fab_clk edges");
+      end
     end
   end
 
@@ -472,26 +485,28 @@ module stream_reset_tb;
   bit  release_tof = 0;
 
   always @(posedge fab_clk) begin
-    if (release_time >= 0.0) begin
-      release_edges++;
-      #0.01;
-      if (guide_tready) begin
-        release_guide = 1;
-      end
-      if (tof_tready) begin
-        release_tof = 1;
-      end
-      if (release_guide && release_tof) begin
-        if (release_edges > release_latency_max) begin
-          release_latency_max = release_edges;
+    if (started) begin
+      if (release_time >= 0.0) begin
+        release_edges++;
+        #0.01;
+        if (guide_tready) begin
+          release_guide = 1;
         end
-        if (release_edges < release_latency_min) begin
-          release_latency_min = release_edges;
+        if (tof_tready) begin
+          release_tof = 1;
         end
-        release_time = -1.0;
-      end else if (release_edges > 16) begin
-        fail($sformatf("tready still low %0d fab_clk cycles after the later release", release_edges));
-        release_time = -1.0;
+        if (release_guide && release_tof) begin
+          if (release_edges > release_latency_max) begin
+            release_latency_max = release_edges;
+          end
+          if (release_edges < release_latency_min) begin
+            release_latency_min = release_edges;
+          end
+          release_time = -1.0;
+        end else if (release_edges > 16) begin
+          fail($sformatf("tready still low %0d fab_clk cycles after the later release", release_edges));
+          release_time = -1.0;
+        end
       end
     end
   end
@@ -615,8 +630,8 @@ module stream_reset_tb;
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("resets=%d", resets));
     core_period = 6.451 * (0.98 + real'($urandom_range(400)) / 10000.0);
-    fab_phase = real'($urandom_range(9999)) / 1000.0;
-    core_phase = real'($urandom_range(6000)) / 1000.0;
+    fab_phase = 2.0 + real'($urandom_range(9999)) / 1000.0;
+    core_phase = 2.0 + real'($urandom_range(6000)) / 1000.0;
     clocks_set = 1;
 
     // the specification's minimum lengths: 8 cycles of fab_clk, and for
@@ -628,7 +643,9 @@ module stream_reset_tb;
     $display("core_clk period %.3f ns, core reset %.1f ns, fabric reset %.1f ns",
              core_period, core_reset_ns, fab_reset_ns);
 
-    // power-on: both pins low, state unknown
+    // power-on: the random state runs for a while, then both pins fall
+    #60;
+    started = 1;
     start_reset(1, 1);
     #(core_reset_ns + 3.3);
     end_reset(1, 1);
