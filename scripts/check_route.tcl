@@ -90,7 +90,12 @@ foreach inst [$block getInsts] {
 }
 set utilisation [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
 puts [format "utilisation %.2f%%" $utilisation]
-verdict utilisation [expr {$utilisation > $::env(UTILISATION_LIMIT)}] "layout over $::env(UTILISATION_LIMIT)% full"
+if {$utilisation > $::env(UTILISATION_LIMIT)} {
+    puts [format "FAIL utilisation: %.2f%% over the limit of %s%%" $utilisation $::env(UTILISATION_LIMIT)]
+    incr failures
+} else {
+    puts "PASS utilisation"
+}
 
 # every supply pin on its net, both grids whole
 set floating 0

@@ -1,6 +1,7 @@
 [files]
 synth = "build/dup/synth.v"
-def = "build/dup/place.def"
+def = "build/dup/final.def"
+gds = "build/dup/dup.gds"
 
 [[mode]]
 name = "func"
