@@ -2,3 +2,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_mm2,note
 001-first-synthesis,67fc597,synthesis,-1.161,-982.0,,,,202761,4.162,synthesis timing without layout; cells 3.019 mm2 and macros 1.143 mm2; RTL of 91c31bd with the top level and drain from the working tree
 002-first-placement,67fc597,placement,0.021,0.00,-0.66,0.098,not routed,221068,4.699,slow corner with ideal clocks and estimated parasitics; hold before the clock tree
 002-first-placement,67fc597,clock tree (trial),-0.010,-0.01,0.10,,not routed,,,estimated parasitics after the tree and its repair; not a target of this run
+003-clock-tree,272bab8,clock tree,0.49,0.00,0.10,,not routed,,,estimated parasitics after the tree and its repair; SRAM clock pins 0.451 to 0.575 ns ahead of the register mean once routed; skew 0.195 ns at slow
+004-global-route,272bab8,global route,0.29,0.00,0.10,28,not routed,,,overflow counts gcell edges one track over the adjusted capacity; six attempts to remove it in the record
+005-first-route,272bab8,GDS,0.180,0.00,0.037,28,0,226357,4.746,timing sign-off of func mode at its worst corners; shift mode fails on reset pins (setup -14.796 ns and hold -0.121 ns) as listed in signoff/pending; cells without fill; area of cells and macros
