@@ -4,7 +4,6 @@ THREADS = 8
 DUP_BUILD := $(CURDIR)/build/dup
 FLOW_WORK := $(DUP_BUILD)/flow
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/dup/base
-REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/dup/base
 STAMPS := $(DUP_BUILD)/stamps
 RTL := rtl/dup_pkg.sv $(filter-out rtl/dup_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -34,7 +33,6 @@ $(STAMPS)/%: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
 FORCE:
-
 
 # synthesis
 INPUTS_synth = $(RTL) constraints/func.sdc constraints/common.sdc tools/synth.tcl tools/flow.mk
@@ -97,6 +95,7 @@ $(foreach stage,synth floorplan place cts grt route final,$(eval $(STAMPS)/$(sta
 gds: $(DUP_BUILD)/dup.gds
 $(DUP_BUILD)/dup.gds: $(DUP_BUILD)/final.def
 	$(FLOW) do-gds
+	python3 scripts/check_top_metal.py $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.gds $@
 
 unit-counts: $(RTL) constraints/func.sdc constraints/common.sdc tools/synth.tcl
@@ -147,10 +146,12 @@ include tools/eqcheck.mk
 so-timing: $(DUP_BUILD)/final.def
 	signoff run signoff/dup.toml --only slack,electrical,clocks,constrained,sdc,exceptions -j 8 --out build/flow/so-timing
 
-picture: $(DUP_BUILD)/route.def
-	QT_QPA_PLATFORM=offscreen DEF_IN=$(DUP_BUILD)/route.def IMAGE_OUT=$(DUP_BUILD)/route.png openroad -exit -no_splash flow/picture.tcl
+picture: $(DUP_BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(DUP_BUILD)/final.def IMAGE_OUT=$(DUP_BUILD)/final.png openroad -exit -no_splash flow/picture.tcl
 
 clean:
 	rm -rf $(DUP_BUILD)
 
 -include checks.mk
+-include test.mk
+-include handoff.mk
