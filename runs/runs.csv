@@ -5,3 +5,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_mm2,note
 003-clock-tree,272bab8,clock tree,0.49,0.00,0.10,,not routed,,,estimated parasitics after the tree and its repair; SRAM clock pins 0.451 to 0.575 ns ahead of the register mean once routed; skew 0.195 ns at slow
 004-global-route,272bab8,global route,0.29,0.00,0.10,28,not routed,,,overflow counts gcell edges one track over the adjusted capacity; six attempts to remove it in the record
 005-first-route,272bab8,GDS,0.180,0.00,0.037,28,0,226357,4.746,timing sign-off of func mode at its worst corners; shift mode fails on reset pins (setup -14.796 ns and hold -0.121 ns) as listed in signoff/pending; cells without fill; area of cells and macros
+007-first-signoff,16d1324,signoff,0.180,0.00,0.037,,0,,,whole sign-off: functional timing met; shift-mode reset paths and the clock branch naming fault open
