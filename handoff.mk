@@ -14,8 +14,9 @@ FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C
 LIBERTY_slow_1p08V_125C = $(SLOW_LIBS)
 LIBERTY_fast_1p32V_m40C = $(FAST_LIBS)
 
-# the run's log is shown when a session fails
-VIEW_SESSION = run() { log=$$1; shift; "$$@" > $$log 2>&1 || { tail -20 $$log; echo "views: failed, see $$log"; exit 1; }; }; run
+# a session's findings are printed, and its log's end when it fails
+VIEW_SESSION = run() { log=$$1; shift; "$$@" > $$log 2>&1 || { tail -20 $$log; echo "views: failed, see $$log"; exit 1; }; \
+	grep -E '^(abstract|liberty|netlist|constraints|parasitics):' $$log || true; }; run
 
 .PHONY: views signoff
 
@@ -29,9 +30,9 @@ $(VIEWS)/dup.lef $(VIEWS)/dup.v &: $(DUP_BUILD)/final.def flow/views/abstract.tc
 		VIEW_NETLIST=$(VIEWS)/dup.v $(VIEW_LAYOUT) flow/views/abstract.tcl
 
 # The kit's pattern rules, which the flow extracts with, hold one RC model, so
-# every corner gets the flow's own extraction. The kit's min and max rules were
-# not taken because they read 2.6 to 2.8 times the capacitance of the pattern
-# rules on this layout.
+# every corner gets the flow's own extraction. The kit's other rule sets were
+# not taken, because its nominal and max rules read 2.6 and 2.8 times the
+# total capacitance of the pattern rules on this layout.
 $(VIEWS)/dup_%.spef: $(DUP_BUILD)/final.def
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.spef $@
@@ -77,7 +78,6 @@ views: $(VIEW_FILES) flow/views/check_abstract.tcl flow/views/check_netlist.tcl
 	$(call check_netlist,slow_1p08V_125C,$(foreach mode,$(VIEW_MODES),$(mode) $(VIEWS)/dup_$(mode).sdc))
 	$(call check_netlist,fast_1p32V_m40C,)
 	@status=0; for log in $(VIEW_WORK)/check_*.log; do \
-		grep -E '^(abstract|liberty|netlist|constraints|parasitics):' $$log; \
 		if grep -qE '^\[(WARNING|ERROR)' $$log; then echo "views: warnings in $$log"; status=1; fi; \
 	done; exit $$status
 	@ls -l $(VIEW_FILES)
@@ -91,7 +91,7 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory
 SIGNOFF_LOG = $(DUP_BUILD)/signoff.log
 
 signoff:
-	@rm -f $(STAMPS)/*
+	@rm -f $(STAMPS)/* $(SIGNOFF_LOG)
 	@summary=(); failed=0; layout=yes; \
 	step() { \
 		name=$$1; shift; echo "signoff: $$name"; \
@@ -101,14 +101,14 @@ signoff:
 		else summary+=("FAIL  $$name"); failed=1; fi; \
 	}; \
 	verdict() { signoff run signoff/dup.toml -j 8 2>&1 | tee $(SIGNOFF_LOG); tail -1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS'; }; \
-	step gds $(SIGNOFF_MAKE) gds || true; \
+	step gds $(SIGNOFF_MAKE) gds; \
 	[ "$${summary[0]}" = "PASS  gds" ] || layout=no; \
 	step sign-off verdict; \
 	for check in scan-shift idle-power flow-checks clock-report check-floorplan; do step $$check $(SIGNOFF_MAKE) $$check; done; \
 	step xcheck $(SIGNOFF_MAKE) -f tools/xcheck.mk xcheck; \
 	step latency python3 tests/latency/latency.py; \
-	step eqcheck $(SIGNOFF_MAKE) eqcheck; \
+	step equivalence $(SIGNOFF_MAKE) $(EQUIVALENCE_TARGET); \
 	step views $(SIGNOFF_MAKE) views; \
-	echo "signoff: $$(tail -1 $(SIGNOFF_LOG) 2>/dev/null)"; \
+	[ -s $(SIGNOFF_LOG) ] && echo "signoff: $$(tail -1 $(SIGNOFF_LOG))"; \
 	printf '  %s\n' "$${summary[@]}"; \
 	exit $$failed

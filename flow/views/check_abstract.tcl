@@ -38,8 +38,11 @@ foreach cell $cells {
             lappend missing $pin
         }
     }
-    if {[llength $missing] || [llength $model_pins] != [llength $lef_pins]} {
-        error "liberty: $library has [llength $model_pins] pins, and lacks [llength $missing] of the abstract's: [lrange $missing 0 9]"
+    if {[llength $missing]} {
+        error "liberty: $library lacks [llength $missing] of the abstract's pins, such as [lrange $missing 0 4]"
+    }
+    if {[llength $model_pins] != [llength $lef_pins]} {
+        error "liberty: $library has [llength $model_pins] pins, the abstract [llength $lef_pins]"
     }
     set arcs [dict create setup 0 hold 0 {Reg Clk to Q} 0]
     foreach arc_set [$cell timing_arc_sets] {
