@@ -52,6 +52,7 @@ module dup_drain
   logic        status_due;
   logic        advance;
   logic        row_done;
+  logic [31:0] read_word;
 
   assign active = rows_held != 2'd0 || out_valid || status_due;
   assign drain_busy = active;
@@ -127,6 +128,17 @@ module dup_drain
     end
   end
 
+  // the pair that is read; read_pair stays below CHUNK_BEATS, and an index
+  // beyond the buffer reads zero rather than an unknown word
+  always_comb begin
+    read_word = '0;
+    for (int pair = 0; pair < CHUNK_BEATS; pair++) begin
+      if (read_pair == 4'(pair)) begin
+        read_word = pairs[read_slot][read_chunk][pair];
+      end
+    end
+  end
+
   // beats out, then the status beat after the last row of a tile
   assign advance = !out_valid || out_ready;
   assign row_done = advance && !status_due && row_full[read_slot] && read_chunk && read_pair == 4'(CHUNK_BEATS - 1);
@@ -149,7 +161,7 @@ module dup_drain
         status_due <= 1'b0;
       end else if (row_full[read_slot]) begin
         out_valid <= 1'b1;
-        out_entry <= {1'b0, row_done && read_row == 5'(TILE_ROWS - 1), pairs[read_slot][read_chunk][read_pair]};
+        out_entry <= {1'b0, row_done && read_row == 5'(TILE_ROWS - 1), read_word};
         if (read_pair == 4'(CHUNK_BEATS - 1)) begin
           read_pair <= '0;
           read_chunk <= !read_chunk;
