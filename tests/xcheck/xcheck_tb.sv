@@ -1,6 +1,7 @@
 `timescale 1ns / 1ps
 
 module xcheck_tb;
+  import dup_pkg::*;
 
   localparam realtime CORE_PERIOD = 6.451;
   localparam realtime FAB_PERIOD = 10.0;
@@ -13,7 +14,8 @@ module xcheck_tb;
 
   localparam int READY_EDGES = 16;
   localparam int DEPTH_BEATS_BEFORE_RESET = 100;
-  localparam int TILE_BEATS = 897;
+  localparam int OPEN_GUIDE_BEATS = 300;
+  localparam int OPEN_SAMPLES = 40;
   localparam int WATCHDOG_EDGES = 20000;
   localparam int ERRORS_SHOWN = 10;
 
@@ -24,8 +26,8 @@ module xcheck_tb;
 
   logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [63:0] scan_in = '0;
-  logic [63:0] scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
   logic [31:0] guide_tdata = '0;
   logic guide_tvalid = 1'b0;
   logic guide_tlast = 1'b0;
@@ -90,11 +92,13 @@ module xcheck_tb;
   logic [32:0] tof_queue [$];
 
   bit checking = 1'b0;
+  int checks = 0;
   int errors = 0;
   int fab_edges = 0;
   int depth_beats = 0;
   int status_beats = 0;
   int last_progress = 0;
+  int ready_seed = 1;
   string phase = "start";
 
   task automatic report(input string message);
@@ -102,8 +106,9 @@ module xcheck_tb;
     if (errors <= ERRORS_SHOWN) $error("%0.3f ns, %s: %s", $realtime, phase, message);
   endtask
 
-  // control outputs, sampled ahead of every fab_clk edge
+  // control outputs
   task automatic check_known();
+    checks++;
     if ($isunknown(guide_tready)) report($sformatf("guide_tready is %b", guide_tready));
     if ($isunknown(tof_tready)) report($sformatf("tof_tready is %b", tof_tready));
     if ($isunknown(depth_tvalid)) report($sformatf("depth_tvalid is %b", depth_tvalid));
@@ -132,28 +137,52 @@ module xcheck_tb;
       finish_run();
     end
 
+    // inputs, and depth_tready low one cycle in four
     #(DRIVE_DELAY);
     guide_tvalid = fab_rst_n && core_rst_n && guide_queue.size() > 0;
     {guide_tlast, guide_tdata} = guide_tvalid ? guide_queue[0] : 33'd0;
     tof_tvalid = fab_rst_n && core_rst_n && tof_queue.size() > 0;
     {tof_tlast, tof_tdata} = tof_tvalid ? tof_queue[0] : 33'd0;
+    depth_tready = ($random(ready_seed) & 3) != 0;
 
     #(FAB_PERIOD - DRIVE_DELAY - SAMPLE_LEAD);
     if (checking) check_known();
   end
 
-  // one tile with short packets and one sweep a level
-  task automatic queue_tile(input logic [7:0] index);
-    for (int register = 1; register < 4; register++) begin
-      tof_queue.push_back({1'b0, 2'b10, 2'b00, 4'(register), 8'd0, 16'd1});
+  // a second sample in mid-cycle, where a value that settles late would show
+  always @(negedge fab_clk) begin
+    if (checking) check_known();
+  end
+
+  // packets
+  task automatic queue_guide(input logic [7:0] index, input int first, input int beats, input bit last);
+    for (int number = first; number < first + beats; number++) begin
+      guide_queue.push_back({last && number == first + beats - 1, index, 8'(3 * number), 8'(255 - 5 * number), 8'(number)});
     end
+  endtask
+
+  task automatic queue_header(input logic [7:0] index);
     tof_queue.push_back({1'b0, 2'b01, 22'd0, index});
-    for (int number = 0; number < 24; number++) begin
-      tof_queue.push_back({number == 23, 2'b00, 6'd0, 8'(40 + 8 * number), 16'(1000 + 37 * number)});
+  endtask
+
+  task automatic queue_sweeps(input int sweeps);
+    for (int register = 1; register < 4; register++) begin
+      tof_queue.push_back({1'b0, 2'b10, 2'b00, 4'(register), 8'd0, 16'(sweeps)});
     end
-    for (int number = 0; number < 48; number++) begin
-      guide_queue.push_back({number == 47, index, 8'(3 * number), 8'(255 - 5 * number), 8'(number)});
+  endtask
+
+  task automatic queue_samples(input int first, input int samples, input bit last);
+    for (int number = first; number < first + samples; number++) begin
+      tof_queue.push_back({last && number == first + samples - 1, 2'b00, 6'd0, 8'(40 + 8 * number), 16'(1000 + 37 * number)});
     end
+  endtask
+
+  // one sweep a level, with short packets so that most pixels are padding
+  task automatic queue_short_tile(input logic [7:0] index);
+    queue_sweeps(1);
+    queue_header(index);
+    queue_samples(0, 24, 1'b1);
+    queue_guide(index, 0, 48, 1'b1);
   endtask
 
   task automatic apply_reset(input bit core, input bit fab, input string name);
@@ -186,8 +215,21 @@ module xcheck_tb;
     while (depth_beats < target) @(posedge fab_clk);
   endtask
 
+  task automatic wait_status();
+    int target;
+    target = status_beats + 1;
+    while (status_beats < target) @(posedge fab_clk);
+  endtask
+
+  task automatic wait_sent();
+    while (guide_queue.size() > 0 || tof_queue.size() > 0) @(posedge fab_clk);
+    repeat (8) @(posedge fab_clk);
+  endtask
+
   task automatic finish_run();
-    $display("%0d depth beats, %0d status beats, %0d fab_clk cycles", depth_beats, status_beats, fab_edges);
+    $display("%0d checks of the control outputs, %0d depth beats, %0d status beats, %0d fab_clk cycles",
+             checks, depth_beats, status_beats, fab_edges);
+    if (checks == 0) report("no check of the control outputs was made");
     if (errors) begin
       $display("XCHECK FAIL: %0d unknown control outputs or other faults", errors);
       $fatal(1, "control outputs of dup are unknown after a reset");
@@ -198,36 +240,88 @@ module xcheck_tb;
 
   initial begin
     string first;
+    string opening;
     // every register starts unknown, and the fabric reset alone resets the
     // whole block. it falls ahead of the first clock edge, because an if on an
     // unknown condition takes its else branch and could clear a register that
     // has no reset
     if (!$value$plusargs("first=%s", first)) first = "fab";
+    if (!$value$plusargs("opening=%s", opening)) opening = "short";
+    void'($value$plusargs("seed=%d", ready_seed));
     #(0.2);
     checking = 1'b1;
     if (first == "both") apply_reset(1'b1, 1'b1, "both resets from an unknown start");
     else apply_reset(1'b0, 1'b1, "fab_rst_n from an unknown start");
-    wait_ready();
-    queue_tile(8'd1);
-    wait_depth(DEPTH_BEATS_BEFORE_RESET);
 
+    // first tile: short packets led by configuration, a full-length tile at
+    // the default schedule, or stray beats of every ToF kind ahead of tile 0,
+    // whose index matches the reset value of the guide framing
+    case (opening)
+      "full": begin
+        queue_header(8'd1);
+        queue_samples(0, SAMPLES, 1'b1);
+        queue_guide(8'd1, 0, GUIDE_BEATS, 1'b1);
+        wait_ready();
+        wait_status();
+      end
+      "stray": begin
+        queue_samples(0, 2, 1'b0);
+        tof_queue.push_back({1'b0, 2'b11, 30'd0});
+        queue_short_tile(8'd0);
+        wait_ready();
+        wait_status();
+      end
+      "short": begin
+        queue_short_tile(8'd1);
+        wait_ready();
+        wait_depth(DEPTH_BEATS_BEFORE_RESET);
+        #(2.7);
+        apply_reset(1'b1, 1'b0, "core_rst_n in mid-tile");
+      end
+      default: begin
+        report($sformatf("unknown opening %s", opening));
+        finish_run();
+      end
+    endcase
+
+    // the rest of both packets after the core reset must be taken and dropped
+    queue_guide(8'd2, 0, OPEN_GUIDE_BEATS, 1'b0);
+    queue_header(8'd2);
+    queue_samples(0, OPEN_SAMPLES, 1'b0);
+    wait_ready();
+    wait_sent();
+    apply_reset(1'b1, 1'b0, "core_rst_n with input packets open");
+    queue_guide(8'd2, OPEN_GUIDE_BEATS, GUIDE_BEATS - OPEN_GUIDE_BEATS, 1'b1);
+    queue_samples(OPEN_SAMPLES, SAMPLES - OPEN_SAMPLES, 1'b1);
+    wait_ready();
+
+    queue_short_tile(8'd3);
+    wait_depth(DEPTH_BEATS_BEFORE_RESET);
     #(2.7);
     apply_reset(1'b1, 1'b0, "core_rst_n in mid-tile");
-    wait_ready();
-    queue_tile(8'd2);
-    wait_depth(DEPTH_BEATS_BEFORE_RESET);
 
+    queue_short_tile(8'd4);
+    wait_ready();
+    wait_depth(DEPTH_BEATS_BEFORE_RESET);
     #(2.7);
     apply_reset(1'b0, 1'b1, "fab_rst_n in mid-tile");
-    wait_ready();
-    queue_tile(8'd3);
-    wait_depth(DEPTH_BEATS_BEFORE_RESET);
 
+    queue_guide(8'd5, 0, OPEN_GUIDE_BEATS, 1'b0);
+    queue_header(8'd5);
+    queue_samples(0, OPEN_SAMPLES, 1'b0);
+    wait_ready();
+    wait_sent();
+    apply_reset(1'b0, 1'b1, "fab_rst_n with input packets open");
+
+    queue_short_tile(8'd6);
+    wait_ready();
+    wait_depth(DEPTH_BEATS_BEFORE_RESET);
     #(2.7);
     apply_reset(1'b1, 1'b1, "both resets in mid-tile");
+
+    queue_short_tile(8'd7);
     wait_ready();
-    queue_tile(8'd4);
-    wait (status_beats > 0);
+    wait_status();
     repeat (20) @(posedge fab_clk);
     finish_run();
   end
