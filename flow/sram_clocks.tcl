@@ -72,7 +72,7 @@ proc tree_points {net_name} {
 proc remove_branch {inst_name} {
     for {set stage 0} {[set inst [$::block findInst "${inst_name}__clock_branch_$stage"]] ne "NULL"} {incr stage} {
         odb::dbInst_destroy $inst
-        odb::dbNet_destroy [$::block findNet "${inst_name}__clock_branch_$stage"]
+        odb::dbNet_destroy [$::block findNet "${inst_name}__clock_branch_net_$stage"]
     }
 }
 
@@ -99,7 +99,9 @@ proc build_branch {inst_name pins tap extra} {
         $buffer setLocation [expr {round($x)}] [expr {round($y)}]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $::block $name]
+        # a net's name differs from its driver's, since a netlist may not
+        # declare one name twice
+        set net [odb::dbNet_create $::block "${inst_name}__clock_branch_net_$stage"]
         [$buffer findITerm X] connect $net
     }
     foreach pin $pins {
