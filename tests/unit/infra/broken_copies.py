@@ -137,8 +137,6 @@ BREAKS = [
      "tready known after reset"),
 ]
 
-# the four-state check has its own folder
-BENCH_DIRS = {"xcheck": ROOT / "tests" / "xcheck"}
 
 
 def main():
@@ -163,10 +161,13 @@ def main():
             results.append((rule, "edit does not apply"))
             continue
         source.write_text(original.replace(text, replacement))
-        run = subprocess.run(
-            ["make", "-C", str(BENCH_DIRS.get(bench, HERE)), bench, f"RTL={copy / 'rtl'}", f"BUILD={copy / 'build'}",
-             f"SEEDS={args.seeds}"],
-            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        if bench == "xcheck":
+            command = ["make", "-C", str(ROOT), "-f", "tools/xcheck.mk", "xcheck",
+                       f"XCHECK_RTL_DIR={copy / 'rtl'}", f"XCHECK_BUILD={copy / 'build'}"]
+        else:
+            command = ["make", "-C", str(HERE), bench, f"RTL={copy / 'rtl'}", f"BUILD={copy / 'build'}",
+                       f"SEEDS={args.seeds}"]
+        run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         (copy / "run.log").write_text(run.stdout)
         if run.returncode == 0:
             results.append((rule, "MISSED"))
