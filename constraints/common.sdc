@@ -34,12 +34,16 @@ set_output_delay {*}$fab_edge -min 0.0 [get_ports {depth_tdata* depth_tvalid dep
 set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] [get_ports {scan_mode scan_en}]
 set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_mode scan_en}]
 
-# Resets count from the clock's source, not from the tree: in mission mode they
-# reach only their synchronisers, under the bound of the crossings below.
-set_input_delay -clock core_clk -max [expr {0.4 * $core_period}] [get_ports core_rst_n]
-set_input_delay -clock core_clk -min 0.0 [get_ports core_rst_n]
-set_input_delay -clock fab_clk -max [expr {0.4 * $fab_period}] [get_ports fab_rst_n]
-set_input_delay -clock fab_clk -min 0.0 [get_ports fab_rst_n]
+# Resets, like the other ports, count from the mean clock arrival. In mission
+# mode they reach only their synchronisers, under the bound of the crossings
+# below; in scan test they bypass the synchronisers and are timed at every
+# register, recovery and removal alike.
+set core_reset_delay [expr {0.4 * $core_period}]
+set fab_reset_delay [expr {0.4 * $fab_period}]
+set_input_delay {*}$core_edge -max $core_reset_delay [get_ports core_rst_n]
+set_input_delay {*}$core_edge -min 0.0 [get_ports core_rst_n]
+set_input_delay {*}$fab_edge -max $fab_reset_delay [get_ports fab_rst_n]
+set_input_delay {*}$fab_edge -min 0.0 [get_ports fab_rst_n]
 
 # scan chains, the first on fab_clk and the rest on core_clk
 set fab_scan_chains 4
@@ -86,11 +90,22 @@ set core_words [get_cells u_crossing.u_depth_buffer.memory*]
 set_max_delay $crossing_bound -ignore_clock_latency -from $core_words -to [get_clocks fab_clk]
 set_false_path -hold -from $core_words -to [get_clocks fab_clk]
 
-# reset pins into their synchronisers and into the stream side's view of core_rst_n
-set reset_pins [get_ports {core_rst_n fab_rst_n}]
+# reset pins into their synchronisers and into the stream side's view of
+# core_rst_n. The bound counts from the pin, so it holds the pin's own budget
+# too: in mission mode one core_clk period more than that budget. In scan test
+# the synchronisers are bypassed and each pin drives its whole reset tree,
+# which u_reset_ctrl's registers sit on, so there the bound is the period.
+if {$scan_test} {
+    set core_reset_bound $core_period
+    set fab_reset_bound $fab_period
+} else {
+    set core_reset_bound [expr {$core_reset_delay + $crossing_bound}]
+    set fab_reset_bound [expr {$fab_reset_delay + $crossing_bound}]
+}
 set reset_control [get_cells u_reset_ctrl.*]
-set_max_delay $crossing_bound -ignore_clock_latency -from $reset_pins -to $reset_control
-set_false_path -hold -from $reset_pins -to $reset_control
+set_max_delay $core_reset_bound -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_control
+set_max_delay $fab_reset_bound -ignore_clock_latency -from [get_ports fab_rst_n] -to $reset_control
+set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}] -to $reset_control
 
 # reset hand-shake: the core side's run flag to the stream side
 set core_running [get_cells u_reset_ctrl.core_running*]

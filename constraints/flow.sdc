@@ -8,6 +8,8 @@ set_case_analysis 0 [get_ports scan_mode]
 
 set stream_delay 4.0
 set depth_delay 5.0
+# scan test: the reset synchronisers are bypassed
+set scan_test 0
 source constraints/common.sdc
 
 # The layout leaves scan_en free, so that shift paths get hold repair, and

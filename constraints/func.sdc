@@ -10,4 +10,6 @@ set_case_analysis 0 [get_ports scan_en]
 
 set stream_delay 4.0
 set depth_delay 5.0
+# scan test: the reset synchronisers are bypassed
+set scan_test 0
 source constraints/common.sdc

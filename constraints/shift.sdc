@@ -10,4 +10,6 @@ set_case_analysis 1 [get_ports scan_en]
 
 set stream_delay [expr {0.4 * $fab_period}]
 set depth_delay [expr {0.4 * $fab_period}]
+# scan test: the reset synchronisers are bypassed
+set scan_test 1
 source constraints/common.sdc
