@@ -17,6 +17,11 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+[[allow]]
+what = "unread_input"
+names = ["tof_tdata[28]", "tof_tdata[29]"]
+reason = "bits 29:28 of a ToF beat are ignored in every beat type, as the interface description's ToF beat table gives"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
