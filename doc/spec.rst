@@ -386,3 +386,14 @@ with the activity of the sustained testbench run: full load is the interval
 between the status beats of the first and the fourth tile, and idle is a
 window of 10 us with both clocks running after the last tile. SRAM power is
 reported apart and not counted in the ratio.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 8cfca12, and a later change needs a reason from a
+report, a review finding or a failing test. The outline follows from the
+synthesised area at freeze: 3,411,694 um2 of cells, with flip-flops at the
+area of their scan twins, and 1,142,855 um2 of SRAMs give at 56% utilisation
+and an aspect of 1.5 a core of 3,492.96 x 2,328.48 um and a die of 3,513.12 x
+2,351.16 um (8,259,907 um2). The macro arrangement of the architecture needs a
+core of about 2,950 x 1,970 um, so it is kept.
