@@ -60,3 +60,23 @@ idle-power: checks-layout
 		--power "$(POWER_ANALYSIS)" --def $(CHECKS_BUILD)/layout.def --spef "$(if $(CHECK_SPEF),$(CHECKS_BUILD)/layout.spef)" \
 		--netlist $(CHECK_NETLIST) $(addprefix --lef ,$(LEFS)) --design dup \
 		--limit-pct $(IDLE_POWER_LIMIT_PCT) --out $(CHECKS_BUILD)/power
+
+# The kit's antenna deck counts a gate as protected once any diode joins its
+# net, even one that only a higher metal reaches. The strict deck is derived
+# from it at run time: a diode counts only on the layers that already join it
+# to the gate.
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_BUILD = $(CHECKS_BUILD)/antenna
+
+.PHONY: antenna-strict
+antenna-strict: $(DUP_BUILD)/dup.gds
+	mkdir -p $(ANTENNA_BUILD)
+	cp $< $(ANTENNA_BUILD)/dup.gds
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_BUILD)/strict.drc
+	grep -q "put('has_diode', 0)" $(ANTENNA_BUILD)/strict.drc
+	grep -q '{ "d" => diode, var =>' $(ANTENNA_BUILD)/strict.drc
+	grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_BUILD)/strict.drc
+	klayout -b -r $(ANTENNA_BUILD)/strict.drc -rd input=$(ANTENNA_BUILD)/dup.gds -rd topcell=dup \
+		-rd report=$(ANTENNA_BUILD)/antenna.lyrdb > $(ANTENNA_BUILD)/antenna.log 2>&1
+	python3 scripts/count_markers.py $(ANTENNA_BUILD)/antenna.lyrdb
