@@ -87,9 +87,29 @@ Power on the sustained workload is 217.5 mW, of it 51.1 mW in the SRAMs and
 supply fed at every strap of the block's own grid.
 
 The first whole run with ``--record`` was ended by the kernel for lack of
-memory after 28 minutes, at 16:01, while the strict antenna deck ran beside it
-(10 GB) and the sign-off command itself held 16.5 GB. Its checks up to then
-had passed. The whole run was started again alone.
+memory after 16 minutes, at 16:01, while the strict antenna deck ran beside
+it (10 GB) and a process of the sign-off command held 16.5 GB. A second whole
+run, alone at eight cores, was ended the same way at 16:43, when DRC and LVS
+started beside the IR drop analysis. The third, alone at four cores
+(``-j 4``), peaked at 45.1 GB of the machine's 47 GB and took 2 hours 9
+minutes, most of it in one DRC deck of 2 hours 6 minutes.
+
+Whole run
+=========
+
+The whole sign-off of 9300674 on the layout of b26a654, at four cores and
+with ``--record``, ended in SIGNOFF PASS::
+
+    SIGNOFF PASS dup: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passed: lock, design, size, bench (16 runs, 4,655 tile cycles),
+coverage, structure, placement, antenna, crossings, grid, equiv, electrical,
+parasitics, slack, corners, lvs, macros, power, rtl, constrained, clocks,
+exceptions, sdc, ir, gatesim, routing, mutants, drc and goals. The record
+check wrote its 18 figures to ``runs/signoff.csv``, which later runs are
+compared against. The check lines are kept in ``008/signoff-excerpt.txt``.
+Five mutants survive, as in earlier runs (22, 25, 27 and 30 of all, 99 of
+the control logic), within the specification's bars.
 
 Own checks
 ==========

@@ -7,3 +7,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_mm2,note
 005-first-route,272bab8,GDS,0.180,0.00,0.037,28,0,226357,4.746,timing sign-off of func mode at its worst corners; shift mode fails on reset pins (setup -14.796 ns and hold -0.121 ns) as listed in signoff/pending; cells without fill; area of cells and macros
 007-first-signoff,16d1324,signoff,0.180,0.00,0.037,,0,,,whole sign-off: functional timing met; shift-mode reset paths and the clock branch naming fault open
 008-second-signoff,b26a654,signoff without DRC,0.147,0.00,0.053,12,0,226293,4.745,sign-off of 25 checks on the rebuilt layout: timing met in both modes at every corner; overflow counts gcell edges one track over the adjusted capacity; cells placed without fill
+008-second-signoff,9300674,signoff,0.147,0.00,0.053,,0,,,whole sign-off at four cores on the layout of b26a654: SIGNOFF PASS with 29 checks passed
