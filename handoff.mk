@@ -100,7 +100,7 @@ signoff:
 		elif "$$@"; then summary+=("PASS  $$name"); \
 		else summary+=("FAIL  $$name"); failed=1; fi; \
 	}; \
-	verdict() { signoff run signoff/dup.toml -j 8 2>&1 | tee $(SIGNOFF_LOG); tail -1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS'; }; \
+	verdict() { signoff run signoff/dup.toml -j 4 2>&1 | tee $(SIGNOFF_LOG); tail -1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS'; }; \
 	step gds $(SIGNOFF_MAKE) gds; \
 	[ "$${summary[0]}" = "PASS  gds" ] || layout=no; \
 	step sign-off verdict; \
