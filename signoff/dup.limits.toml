@@ -65,3 +65,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_tile_cycles"
 max = 7400
+
+# outline fixed at RTL freeze: 56% utilisation, width 1.5 times height,
+# die 3,513.12 x 2,351.16 um
+[[goal]]
+figure = "die_area_um2"
+min = 8259000
+max = 8260000
