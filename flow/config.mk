@@ -20,9 +20,10 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ
 export CORNERS = slow fast
 
 # floorplan
-export CORE_UTILIZATION_TARGET = 56
-export CORE_ASPECT_TARGET = 1.5
-export CORE_MARGIN = 10
+# The outline was frozen with the RTL, where the netlist filled 56% of the
+# core, and no longer follows the netlist.
+export DIE_AREA = 0 0 3513.12 2351.16
+export CORE_AREA = 10.08 11.34 3503.04 2339.82
 export SKIP_REPAIR_TIE_FANOUT = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl

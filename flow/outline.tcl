@@ -21,26 +21,9 @@ set dbu [$block getDbUnitsPerMicron]
 set cell_area [expr {$cell_area / $dbu / $dbu}]
 set macro_area [expr {$macro_area / $dbu / $dbu}]
 
-# core from utilisation and aspect, snapped to sites and rows
-set utilisation [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
-set aspect $::env(CORE_ASPECT_TARGET)
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-foreach lib [$db getLibs] {
-    set site [$lib findSite CoreSite]
-    if {$site ne "NULL"} {
-        break
-    }
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
-set height [expr {$rows * $row_height}]
-set sites [expr {round($aspect * $height / $site_width)}]
-set width [expr {$sites * $site_width}]
-
-set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
-set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
-set ::env(CORE_AREA) [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
-set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin_x + $width}] [expr {2 * $margin_y + $height}]]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d rows), utilisation %.2f%%" \
-    $cell_area $macro_area $width $height $rows [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+# utilisation of the frozen core
+lassign $::env(CORE_AREA) x0 y0 x1 y1
+set width [expr {$x1 - $x0}]
+set height [expr {$y1 - $y0}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilisation %.2f%%" \
+    $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]

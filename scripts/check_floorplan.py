@@ -8,8 +8,10 @@ import sys
 
 DEPTH_MASTER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 EDGE_MASTER = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-UTILISATION = 56.0
-ASPECT = 1.5
+FROZEN_DIE = (3513.12, 2351.16)
+FROZEN_CORE = (10.08, 11.34, 3503.04, 2339.82)
+# placement spreads cells to a density of 0.60
+UTILISATION_CEILING = 60.0
 CHAINS = 64
 CHAIN_LIMIT = 500
 TOP_SIGNAL_LAYER = "Metal5"
@@ -18,20 +20,19 @@ FORBIDDEN_LAYER = "TopMetal2"
 
 
 class Def:
-    def __init__(self, path, site, margin):
+    def __init__(self, path, site):
         text = open(path).read()
         self.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
         self.die = die
-        # the core is the die less the flow's margin, snapped out to whole sites and rows
-        site_width, site_height = (round(v * self.dbu) for v in site)
-        margin_x = -(-round(margin * self.dbu) // site_width) * site_width
-        margin_y = -(-round(margin * self.dbu) // site_height) * site_height
-        self.core = [die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y]
         self.rows = [
             (int(x), int(y), int(nx) * int(sx))
             for x, y, nx, sx in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) \d+", text, re.M)
         ]
+        # the core is the area that the rows cover
+        row_height = round(site[1] * self.dbu)
+        self.core = [min(r[0] for r in self.rows), min(r[1] for r in self.rows),
+                     max(r[0] + r[2] for r in self.rows), max(r[1] for r in self.rows) + row_height]
         self.components = {}
         for body in self._section(text, "COMPONENTS"):
             found = re.match(r"-\s+(\S+)\s+(\S+)", body)
@@ -139,13 +140,16 @@ def check_outline(check, design, sizes):
     core_width = (design.core[2] - design.core[0]) / design.dbu
     core_height = (design.core[3] - design.core[1]) / design.dbu
     utilisation = 100.0 * area / (core_width * core_height)
-    aspect = core_width / core_height
-    print(f"core {core_width:.2f} x {core_height:.2f} um, utilisation {utilisation:.2f} %, aspect {aspect:.3f}")
+    die = [v / design.dbu for v in design.die]
+    core = [v / design.dbu for v in design.core]
+    print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, core {core_width:.2f} x {core_height:.2f} um, "
+          f"utilisation {utilisation:.2f} %")
+    check.expect(die == [0.0, 0.0, *FROZEN_DIE], f"die {die} is not the frozen outline {FROZEN_DIE}")
+    check.expect(all(abs(a - b) < 1e-6 for a, b in zip(core, FROZEN_CORE)), f"core {core} is not the frozen core {FROZEN_CORE}")
     for x, y, length in design.rows:
         inside = design.core[0] <= x and x + length <= design.core[2] and design.core[1] <= y < design.core[3]
         check.expect(inside, f"row at {x / design.dbu} {y / design.dbu} lies outside the core")
-    check.expect(abs(utilisation - UTILISATION) <= 0.5, f"utilisation at the floorplan {utilisation:.2f} %, not {UTILISATION} %")
-    check.expect(abs(aspect - ASPECT) <= 0.01, f"aspect {aspect:.3f}, not {ASPECT}")
+    check.expect(utilisation <= UTILISATION_CEILING, f"utilisation at the floorplan {utilisation:.2f} %, over {UTILISATION_CEILING} %")
 
 
 def check_macros(check, design, sizes, keepout, site_width):
@@ -376,8 +380,7 @@ def main():
     check = Checker()
 
     site = sizes["CoreSite"]
-    margin = float(settings["CORE_MARGIN"])
-    floorplan = Def(args.floorplan, site, margin)
+    floorplan = Def(args.floorplan, site)
     missing = {c[0] for c in floorplan.components.values()} - set(sizes)
     if missing:
         sys.exit("no LEF size for " + " ".join(sorted(missing)))
@@ -386,7 +389,7 @@ def main():
     check_layers(check, floorplan, settings)
 
     if args.placed:
-        placed = Def(args.placed, site, margin)
+        placed = Def(args.placed, site)
         missing = {c[0] for c in placed.components.values()} - set(sizes)
         if missing:
             sys.exit("no LEF size for " + " ".join(sorted(missing)))
