@@ -19,7 +19,7 @@ LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
 
 .PHONY: all synth unit-counts floorplan place cts grt route final gds timing check-floorplan early \
-	flow-checks clock-report ci-flow eqcheck so-timing picture clean FORCE
+	flow-checks clock-report ci-flow equivalence so-timing picture clean FORCE
 
 all: gds
 
@@ -140,7 +140,7 @@ ci-flow:
 	$(MAKE) --no-print-directory flow-checks
 	$(MAKE) --no-print-directory early
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # timing sign-off of the routed design
 so-timing: $(DUP_BUILD)/final.def

@@ -107,7 +107,7 @@ signoff:
 	for check in scan-shift idle-power flow-checks clock-report check-floorplan antenna-strict; do step $$check $(SIGNOFF_MAKE) $$check; done; \
 	step xcheck $(SIGNOFF_MAKE) -f tools/xcheck.mk xcheck; \
 	step latency python3 tests/latency/latency.py; \
-	step equivalence $(SIGNOFF_MAKE) $(EQUIVALENCE_TARGET); \
+	step equivalence $(SIGNOFF_MAKE) equivalence; \
 	step views $(SIGNOFF_MAKE) views; \
 	[ -s $(SIGNOFF_LOG) ] && echo "signoff: $$(tail -1 $(SIGNOFF_LOG))"; \
 	printf '  %s\n' "$${summary[@]}"; \

@@ -22,5 +22,5 @@ test-bench:
 	signoff run signoff/dup.toml --only lock,design,bench,mutants -j 8 --out build/test/signoff
 
 test-flow: ci-flow
-	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory scan-shift

@@ -51,7 +51,7 @@ Checks of the flow
      - nothing drawn, in the route DEF and in the GDS (350 cells)
    * - early sign-off on the placed DEF
      - SIGNOFF PARTIAL; lock, sdc, constrained and exceptions passed
-   * - equivalence of the routed netlist with the RTL (``make eqcheck``)
+   * - equivalence of the routed netlist with the RTL (``make equivalence``)
      - EQUIVALENT in 114 s
 
 The routed design check lists ``tof_tdata[28]`` and ``tof_tdata[29]`` as
@@ -138,7 +138,7 @@ CI
 
 ``make ci-flow`` from an empty build folder (synthesis, the flow to detailed
 routing, the floorplan check, the clock and routed design checks and the early
-sign-off) took 471 s, and ``make eqcheck`` 114 s more plus the reference.
+sign-off) took 471 s, and ``make equivalence`` 114 s more plus the reference.
 
 Not done
 ========
