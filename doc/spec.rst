@@ -64,7 +64,7 @@ Code of an edge
 ---------------
 
 The distance between two pixels is the L1 colour distance
-dist = |R1 - R2| + |G1 - G2| + |B1 - B2| (0 to 765). Its half-octave logarithm is
+``dist = |R1 - R2| + |G1 - G2| + |B1 - B2|`` (0 to 765). Its half-octave logarithm is
 h = 0 for dist < 2, and otherwise h = 2m + b, where m is the index of the
 leading one of dist and b is bit m - 1 of dist. The edge code is
 
@@ -173,7 +173,7 @@ by powers of two, also for negative E.
      - 16 bits
    * - error
      - E = (2^39 - M R0) >> 15
-     - signed, |E| < 2^17
+     - signed, ``|E| < 2^17``
    * - correction factor
      - F = 2^24 + E + ((E E) >> 24)
      - 25 bits
@@ -397,3 +397,276 @@ area of their scan twins, and 1,142,855 um2 of SRAMs give at 56% utilisation
 and an aspect of 1.5 a core of 3,492.96 x 2,328.48 um and a die of 3,513.12 x
 2,351.16 um (8,259,907 um2). The macro arrangement of the architecture needs a
 core of about 2,950 x 1,970 um, so it is kept.
+
+Size
+====
+
+The frozen RTL synthesises to 201,196 cells, of which 28,001 are flip-flops,
+with 3,004,182 um2 of cell area (flat synthesis of run 008, b26a654). Placed
+and routed in run 008, the block holds 226,293 cells and 4.75 mm2 of cells and
+SRAMs. The architecture budgeted about 115,000 placed cells and about 3.8 mm2,
+against a first estimate of 3.0 mm2. Its cell figures leave out clock and
+repair buffers.
+
+Cells by unit
+-------------
+
+The counts by unit come from a second synthesis of the same sources that keeps
+the unit borders for naming (``make unit-counts``, counted by
+``scripts/cell_counts.py``). It gives 199,880 cells, 0.7% fewer than the flat
+netlist. Area is cell area as synthesised, before the flip-flops are replaced
+by their scan twins. The planned cells are those of the architecture (section
+Budgets), which gives one figure for all units outside the four named there.
+
+.. list-table:: Cells by unit at RTL freeze
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flip-flops
+     - area (um2)
+     - planned cells
+   * - update lanes, 16
+     - 128,864
+     - 8,960
+     - 1,566,180
+     - 80,000
+   * - window and gather network
+     - 14,997
+     - 1,702
+     - 208,062
+     - 8,000
+   * - ToF sample file
+     - 9,861
+     - 5,365
+     - 305,838
+     - 12,000
+   * - guide unit
+     - 8,689
+     - 4,438
+     - 257,800
+     - 9,000
+   * - prolongation
+     - 11,050
+     - 1,280
+     - 153,269
+     -
+   * - drain and status
+     - 8,669
+     - 1,917
+     - 153,652
+     -
+   * - crossing FIFOs
+     - 6,131
+     - 1,694
+     - 120,279
+     -
+   * - depth store
+     - 4,036
+     - 912
+     - 73,645
+     -
+   * - ToF loader, tile pairing, edge store write port
+     - 2,303
+     - 260
+     - 31,725
+     -
+   * - stream interfaces
+     - 1,802
+     - 411
+     - 32,543
+     -
+   * - sequencer
+     - 1,589
+     - 458
+     - 32,408
+     -
+   * - edge store
+     - 1,539
+     - 588
+     - 36,637
+     -
+   * - top level, reset and power control
+     - 350
+     - 16
+     - 3,534
+     -
+   * - the last nine units together
+     - 37,469
+     - 7,536
+     - 637,692
+     - 6,000
+   * - total
+     - 199,880
+     - 28,001
+     - 2,975,574
+     - 115,000
+
+Synthesis exceeds the plan by 84,880 cells. The lanes account for 48,864 of
+them and the units outside the four named for 31,469, most of it in the
+prolongation and the drain. The gather network is 10,492 of the 14,997 cells
+of its row. It places 1,280 operand bits (four depths and four codes for each
+lane) by level, row parity and position, at about eight cells a bit. The ToF
+sample file and the guide unit come within their estimates.
+
+Update lane
+-----------
+
+A lane is 8,054 cells against the 5,000 planned. Every lane synthesises to the
+same count, and the split below is that of lane 3.
+
+.. list-table:: One update lane
+   :header-rows: 1
+
+   * - part
+     - cells
+     - flip-flops
+     - area (um2)
+   * - reciprocal (``u_reciprocal``)
+     - 3,230
+     - 134
+     - 35,567
+   * - rest of the weight path, depth path
+     - 4,823
+     - 426
+     - 62,289
+   * - clock gate
+     - 1
+     - 0
+     - 31
+   * - lane
+     - 8,054
+     - 560
+     - 97,886
+
+The 560 flip-flops follow from the lane pipeline. The depth path holds 320 of
+them: the operand register (four 16-bit neighbours and the 24-bit c·z), the
+carry-save sum and carry (two of 30 bits), the numerator (30), the two product
+stages (70 and 31), the scaled quotient (18), the result (17) and six valid
+bits. The weight path holds 240: its operands, term codes and denominator
+(59), the four stages of the reciprocal (134) and the delays that align the
+term codes, the exponent and the write enable with the depth path (47). As
+scan twins the flip-flops take 35,834 um2, a third of the area of the lane
+after the scan swap.
+
+The 7,493 logic cells are mostly arithmetic. Each lane has five multipliers,
+with about 1,470 partial-product bits together. N·r is formed as two 30 x 10
+products in consecutive cycles, and the reciprocal forms M·R0 (14 x 16), E·E
+(18 x 18) and R0·F (17 x 19, signed). The E·E product is the cost of the
+second-order term of the reciprocal (see Reciprocal and quotient), and the
+reciprocal holds 40% of the cells of the lane. Besides the multipliers the
+lane has four term shifters (a 16-bit depth shifted by 0 to 11 places into 30
+bits), a three-level carry-save adder with a 30-bit adder behind it, the
+normaliser and the 64-entry seed table, and the 31-bit exponent shift with
+rounding and saturation. Because the kit has no full-adder cell, every adder
+bit is built from XOR and AND-OR-invert cells. A lane holds 894 XOR and XNOR
+cells and 2,664 AND-OR-invert and OR-AND-invert cells.
+
+From synthesis to layout
+------------------------
+
+.. list-table:: Size of run 008 (b26a654)
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - cell area (um2)
+   * - synthesis, flat netlist
+     - 201,196
+     - 3,004,182
+   * - flip-flops as scan twins (outline at RTL freeze)
+     - 201,196
+     - 3,411,694
+   * - routed, without fill
+     - 226,293
+     - 3,602,897
+
+Layout adds 35,358 cells and removes 10,261 of the synthesised ones. The added
+cells are 29,681 of timing and electrical repair, 4,937 clock tree buffers,
+621 hold buffers and 119 antenna diodes, whose area is not counted above. With
+the twelve SRAMs (1,142,855 um2) the routed block holds 4,745,752 um2. The
+macros of the kit are larger than the 0.07 and 0.08 mm2 of the first estimate,
+and the SRAMs take 1.14 mm2 rather than 0.88 mm2. The 28,001 flip-flops take
+1.78 mm2 as scan twins, against the 25,000 and 1.6 mm2 that the architecture
+expected, and the remaining 1.82 mm2 is logic and layout buffers. The figures
+other than the outline were read from the synthesised and final netlists of
+run 008.
+
+Lane count and tile time
+------------------------
+
+The lane count trades cells against tile time, and the architecture accepts 8
+to 16 lanes. The RTL is built for 16 lanes only (the slot counts of the
+sequencer, the gather network and the bank of each lane are fixed to 16), so
+the tile time at other lane counts is estimated from the schedule of the
+sequencer. ``scripts/tile_time.py`` generates the figures below from the RTL
+of 8cfca12 (``python3 scripts/tile_time.py --measured 4655``). The estimate
+rests on these assumptions:
+
+- A half-sweep issues one slot a cycle. A slot holds up to L pixels of one
+  colour in one row, or two whole rows where both fit in the lanes (the coarse
+  level at 16 lanes). A row of p pixels of one colour (32, 16 and 8 at the
+  fine, middle and coarse level) takes ⌈p/L⌉ slots.
+- A row is updated one row of slots after it is read, once the row below it
+  has been read. A half-sweep therefore lasts one row of slots longer than its
+  reads.
+- The next half-sweep reads each row in the same slot, and the read must
+  follow the write of its word by the read-after-write gap of the sequencer
+  (12 cycles). Half-sweeps start at least this gap plus one row of slots
+  apart, or one half-sweep apart where that is longer.
+- A level of S sweeps takes 2S − 1 of these periods plus one half-sweep.
+- A tile adds 296 cycles that do not depend on the lane count. They are the 20
+  sample records, the 42 and 162 prolongation records, a wait of 11 cycles
+  before each level and each prolongation, 16 cycles for the pipeline to empty
+  before the next tile is accepted and the handshake cycle. The sample file,
+  the prolongation and the depth store ports keep their width at every lane
+  count.
+- Edge store writes of the next tile and drain reads of the previous tile are
+  taken between half-sweeps. At 16 lanes they cost 558 cycles, the difference
+  between the 4,655 cycles measured in run 008 (sign-off bench, 9300674) and
+  the 4,097 of the schedule alone. The estimate keeps 558 cycles at every lane
+  count, because the number of writes and reads does not depend on the lanes
+  and fewer lanes leave fewer idle cycles at the coarse level to take them in.
+- The estimate assumes a gather network and a bank mapping for L lanes that
+  keep one slot a cycle. None is designed for 8 or 12 lanes.
+
+.. list-table:: Tile time of the default schedule (core cycles)
+   :header-rows: 1
+
+   * - lanes
+     - coarse
+     - middle
+     - fine
+     - schedule
+     - estimate
+     - reserve to 7,400
+   * - 8
+     - 830
+     - 2,016
+     - 3,936
+     - 7,078
+     - 7,636
+     - −236
+   * - 12
+     - 830
+     - 2,016
+     - 2,952
+     - 6,094
+     - 6,652
+     - 748
+   * - 16
+     - 825
+     - 1,008
+     - 1,968
+     - 4,097
+     - 4,655 (measured)
+     - 2,745
+
+The coarse level takes 13 cycles a half-sweep at every lane count, because the
+read-after-write gap is longer than its slots. Eight lanes miss the budget by
+236 cycles, and their schedule alone leaves 322 cycles for the stalls, fewer
+than the 558 seen at 16 lanes. The time changes only where ⌈32/L⌉ or ⌈16/L⌉
+does. Nine and 10 lanes therefore take as long as 8, and 11 to 15 lanes as
+long as 12. Within the accepted range, 11 to 16 lanes meet the budget. Twelve
+lanes would leave 748 cycles (10%) and hold 32,216 fewer lane cells. The
+design keeps 16 lanes.
