@@ -19,7 +19,7 @@ LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
 
 .PHONY: all synth unit-counts floorplan place cts grt route final gds timing check-floorplan early \
-	flow-checks clock-report ci-flow equivalence so-timing picture clean FORCE
+	flow-checks clock-report ci-flow equivalence so-timing picture unit-picture clean FORCE
 
 all: gds
 
@@ -148,6 +148,13 @@ so-timing: $(DUP_BUILD)/final.def
 
 picture: $(DUP_BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen DEF_IN=$(DUP_BUILD)/final.def IMAGE_OUT=$(DUP_BUILD)/final.png openroad -exit -no_splash flow/picture.tcl
+
+# cells by unit with the SRAMs and pin sides, and the congestion of the global route
+unit-picture: $(DUP_BUILD)/grt.def flow/unit_map.tcl flow/units.tcl scripts/floorplan_picture.py
+	DEF_IN=$(DUP_BUILD)/grt.def MAP_OUT=$(DUP_BUILD)/units.map openroad -exit -no_splash -threads $(THREADS) flow/unit_map.tcl \
+		> $(DUP_BUILD)/unit_map.log
+	python3 scripts/floorplan_picture.py $(DUP_BUILD)/units.map --out $(DUP_BUILD)/units.png \
+		--guides $(RESULTS)/route.guide --congestion $(DUP_BUILD)/congestion.png
 
 clean:
 	rm -rf $(DUP_BUILD)
