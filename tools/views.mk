@@ -3,5 +3,6 @@
 VIEW_THREADS ?= 4
 VIEW_LAYOUT = $(LAYOUT_EXE) -exit -no_splash -threads $(VIEW_THREADS)
 
-# equivalence of the routed netlist with the RTL, as make signoff runs it
-EQUIVALENCE_TARGET = eqcheck
+# the layout tool's first line in a LEF or Liberty file, which names its build
+VIEW_HEADER = sed '1{/generated-by:/d}'
+
