@@ -18,16 +18,24 @@ LIBERTY_fast_1p32V_m40C = $(FAST_LIBS)
 VIEW_SESSION = run() { log=$$1; shift; "$$@" > $$log 2>&1 || { tail -20 $$log; echo "views: failed, see $$log"; exit 1; }; \
 	grep -E '^(abstract|liberty|netlist|constraints|parasitics):' $$log || true; }; run
 
-.PHONY: views signoff
+.PHONY: view-files views views-commit views-selftest signoff
+
+# the files alone, for make signoff, which must have them before its comparison
+view-files: $(VIEW_FILES)
 
 $(VIEWS)/dup.gds: $(DUP_BUILD)/dup.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
+# The abstract and the timing models are committed, so the first line that
+# names the writing tool's build gives way to a note on how they are made.
+VIEW_NOTE = written by make views from the final layout, do not edit
+
 $(VIEWS)/dup.lef $(VIEWS)/dup.v &: $(DUP_BUILD)/final.def flow/views/abstract.tcl
 	mkdir -p $(VIEWS) $(VIEW_WORK)
-	@$(VIEW_SESSION) $(VIEW_WORK)/abstract.log env VIEW_DATABASE=$(VIEW_DATABASE) VIEW_LEF=$(VIEWS)/dup.lef \
+	@$(VIEW_SESSION) $(VIEW_WORK)/abstract.log env VIEW_DATABASE=$(VIEW_DATABASE) VIEW_LEF=$(VIEW_WORK)/dup.lef \
 		VIEW_NETLIST=$(VIEWS)/dup.v $(VIEW_LAYOUT) flow/views/abstract.tcl
+	{ echo "# $(VIEW_NOTE)"; $(VIEW_HEADER) $(VIEW_WORK)/dup.lef; } > $(VIEWS)/dup.lef
 
 # The kit's pattern rules, which the flow extracts with, hold one RC model, so
 # every corner gets the flow's own extraction. The kit's other rule sets were
@@ -53,9 +61,10 @@ $(VIEW_WORK)/model.sdc: $(VIEWS)/dup_func.sdc
 # one session a corner, so that no model takes delays from another corner
 $(VIEWS)/dup_%.lib: $(VIEWS)/dup_%.spef $(VIEW_WORK)/model.sdc flow/views/timing_model.tcl
 	@$(VIEW_SESSION) $(VIEW_WORK)/model_$*.log env VIEW_LIBERTY="$(LIBERTY_$*)" VIEW_DATABASE=$(VIEW_DATABASE) \
-		VIEW_PARASITICS=$(VIEWS)/dup_$*.spef VIEW_SDC=$(VIEW_WORK)/model.sdc VIEW_LIBRARY=dup_$* VIEW_MODEL=$@ \
-		$(VIEW_LAYOUT) flow/views/timing_model.tcl
+		VIEW_PARASITICS=$(VIEWS)/dup_$*.spef VIEW_SDC=$(VIEW_WORK)/model.sdc VIEW_LIBRARY=dup_$* \
+		VIEW_MODEL=$(VIEW_WORK)/dup_$*.lib $(VIEW_LAYOUT) flow/views/timing_model.tcl
 	@grep -E '^worst slack' $(VIEW_WORK)/model_$*.log | sed 's/^/$*: /'
+	{ echo "/* $(VIEW_NOTE) */"; $(VIEW_HEADER) $(VIEW_WORK)/dup_$*.lib; } > $@
 
 define check_netlist
 @$(VIEW_SESSION) $(VIEW_WORK)/check_netlist_$(1).log env VIEW_LEFS="$(TECH_LEF) $(LEFS)" VIEW_LIBERTY="$(LIBERTY_$(1))" \
@@ -63,17 +72,27 @@ define check_netlist
 	openroad -exit -no_splash -threads $(VIEW_THREADS) flow/views/check_netlist.tcl
 endef
 
-# Every view is read back in fresh OpenROAD sessions: the GDS for its top
-# cell, the abstract and both models for their pins and arcs, and the netlist
-# with each corner's parasitics and, at the slow corner, each mode's constraints.
-views: $(VIEW_FILES) flow/views/check_abstract.tcl flow/views/check_netlist.tcl
+# checks of the written files, each seen to fail on the bad copies of views-selftest
+CHECK_VIEW_GDS = python3 scripts/check_top_metal.py
+CHECK_VIEW_LEF = python3 scripts/check_view_lef.py --gds $(VIEWS)/dup.gds --netlist $(VIEWS)/dup.v
+CHECK_VIEW_LIBERTY = python3 scripts/check_view_liberty.py --netlist $(VIEWS)/dup.v --fab-chains $(FAB_SCAN_CHAINS) \
+	--config signoff/dup.layout.toml
+CHECK_VIEW_NETLIST = python3 scripts/check_view_netlist.py $(addprefix --lef ,$(LEFS))
+VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dup_$(corner).lib)
+
+# Every view is read back: the GDS, abstract, models and netlist by the checks
+# above, then in fresh OpenROAD sessions the abstract and both models for their
+# pins and arcs, and the netlist with each corner's parasitics and, at the slow
+# corner, each mode's constraints.
+views: $(VIEW_FILES) flow/views/check_abstract.tcl flow/views/check_netlist.tcl scripts/view_files.py \
+	scripts/check_view_lef.py scripts/check_view_liberty.py scripts/check_view_netlist.py scripts/check_top_metal.py
 	@for file in $(VIEW_FILES); do test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; done
-	@python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
-		tops = [cell.name for cell in layout.top_cells()]; \
-		assert tops == ["dup"], f"gds: top cells {tops}"; box = layout.top_cell().dbbox(); \
-		print(f"gds: dup, {box.width():.2f} x {box.height():.2f} um, {layout.cells()} cells")' $(VIEWS)/dup.gds
+	@$(CHECK_VIEW_GDS) $(VIEWS)/dup.gds
+	@$(CHECK_VIEW_LEF) $(VIEWS)/dup.lef
+	@$(CHECK_VIEW_LIBERTY) $(VIEW_MODELS)
+	@$(CHECK_VIEW_NETLIST) $(VIEWS)/dup.v
 	@$(VIEW_SESSION) $(VIEW_WORK)/check_abstract.log env VIEW_TECH_LEF=$(TECH_LEF) VIEW_LEF=$(VIEWS)/dup.lef \
-		VIEW_MODELS="$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dup_$(corner).lib)" \
+		VIEW_MODELS="$(VIEW_MODELS)" \
 		openroad -exit -no_splash -threads $(VIEW_THREADS) flow/views/check_abstract.tcl
 	$(call check_netlist,slow_1p08V_125C,$(foreach mode,$(VIEW_MODES),$(mode) $(VIEWS)/dup_$(mode).sdc))
 	$(call check_netlist,fast_1p32V_m40C,)
@@ -82,11 +101,64 @@ views: $(VIEW_FILES) flow/views/check_abstract.tcl flow/views/check_netlist.tcl
 	done; exit $$status
 	@ls -l $(VIEW_FILES)
 
+# The abstract and the timing models are committed in views/, where sign-off
+# compares them with the ones just built. This copies the checked build there.
+COMMITTED_VIEWS = views/dup.lef $(foreach corner,$(VIEW_CORNERS),views/dup_$(corner).lib)
+
+views-commit: views
+	mkdir -p views
+	cp $(VIEWS)/dup.lef $(VIEW_MODELS) views/
+	@git status --short $(COMMITTED_VIEWS)
+
+# Each check of the written views must fail on a spoiled copy, with its message.
+VIEW_SELFTEST = $(VIEW_WORK)/selftest
+
+views-selftest: $(VIEW_FILES)
+	@rm -rf $(VIEW_SELFTEST); mkdir -p $(VIEW_SELFTEST)
+	@status=0; \
+	expect() { name=$$1; message=$$2; shift 2; log=$(VIEW_SELFTEST)/$$name.log; \
+		if "$$@" > $$log 2>&1; then echo "FAIL $$name: the check passed"; status=1; \
+		elif grep -qF -- "$$message" $$log; then echo "PASS $$name: $$(grep -m1 -F -- "$$message" $$log)"; \
+		else echo "FAIL $$name: no '$$message' in $$log"; status=1; fi; }; \
+	cd $(VIEW_SELFTEST); \
+	awk '/^  PIN tof_tlast$$/ {skip = 1} !skip; /^  END tof_tlast$$/ {skip = 0}' $(VIEWS)/dup.lef > pin_removed.lef; \
+	sed '/^  PIN depth_tvalid$$/,/^  END depth_tvalid$$/s/LAYER Metal3/LAYER Metal4/' $(VIEWS)/dup.lef > pin_layer.lef; \
+	sed -E 's/\b(guide_tvalid|depth_tready)$$/&_swapped/; s/guide_tvalid_swapped/depth_tready/; s/depth_tready_swapped/guide_tvalid/' \
+		$(VIEWS)/dup.lef > pins_swapped.lef; \
+	sed -E 's/^( *SIZE )[0-9.]+/\13500.00/' $(VIEWS)/dup.lef > size.lef; \
+	sed '/^  OBS$$/a\    LAYER TopMetal2 ;\n     RECT  0 0 10 10 ;' $(VIEWS)/dup.lef > top_metal.lef; \
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); cell = layout.create_cell("dup"); \
+		cell.shapes(layout.layer(134, 0)).insert(db.Box(0, 0, 1000, 1000)); layout.write(sys.argv[1])' top_metal.gds; \
+	sed '/^    pin("depth_tvalid")/,/^    }/s/"fab_clk"/"core_clk"/' $(word 1,$(VIEW_MODELS)) > clock.lib; \
+	sed 's/^    pin("guide_tlast")/    pin("guide_tlost")/' $(word 1,$(VIEW_MODELS)) > pin_renamed.lib; \
+	sed -E 's/^( *nom_voltage : )[0-9.]+/\11.08/' $(word 2,$(VIEW_MODELS)) > corner.lib; \
+	sed '0,/^ sg13g2_antennanp /s//sg13g2_antennanq /' $(VIEWS)/dup.v > master.v; \
+	sed '0,/^ sg13g2_antennanp \(\S*\) (.A(/s//sg13g2_antennanp \1 (.Z(/' $(VIEWS)/dup.v > master_pin.v; \
+	cd $(CURDIR); \
+	expect gds_top_metal "FAIL dup has 1 shapes on TopMetal2" $(CHECK_VIEW_GDS) $(VIEW_SELFTEST)/top_metal.gds; \
+	expect lef_pin_removed "1 netlist ports have no pin, such as ['tof_tlast']" $(CHECK_VIEW_LEF) $(VIEW_SELFTEST)/pin_removed.lef; \
+	expect lef_pin_layer "pin depth_tvalid is on Metal4, not Metal3" $(CHECK_VIEW_LEF) $(VIEW_SELFTEST)/pin_layer.lef; \
+	expect lef_pin_side "pin depth_tready touches ['west'], not the east edge alone" $(CHECK_VIEW_LEF) $(VIEW_SELFTEST)/pins_swapped.lef; \
+	expect lef_size "SIZE 3500.0 x" $(CHECK_VIEW_LEF) $(VIEW_SELFTEST)/size.lef; \
+	expect lef_top_metal "the abstract uses ['TopMetal2']" $(CHECK_VIEW_LEF) $(VIEW_SELFTEST)/top_metal.lef; \
+	expect lef_outline "draws no outline" $(CHECK_VIEW_LEF) --gds $(VIEW_SELFTEST)/top_metal.gds $(VIEWS)/dup.lef; \
+	expect liberty_clock "depth_tvalid has ['rising_edge'] arcs on ['core_clk'], not ['rising_edge'] on ['fab_clk']" \
+		$(CHECK_VIEW_LIBERTY) $(VIEW_SELFTEST)/clock.lib $(word 2,$(VIEW_MODELS)); \
+	expect liberty_pin "lacks 1 ports, such as ['guide_tlast']" $(CHECK_VIEW_LIBERTY) $(VIEW_SELFTEST)/pin_renamed.lib; \
+	expect liberty_corner "is characterised at 1.08 V and -40.0 C, not at its corner" \
+		$(CHECK_VIEW_LIBERTY) $(word 1,$(VIEW_MODELS)) $(VIEW_SELFTEST)/corner.lib; \
+	expect liberty_order "gives core_clk no less insertion than" $(CHECK_VIEW_LIBERTY) $(word 2,$(VIEW_MODELS)) $(word 1,$(VIEW_MODELS)); \
+	expect netlist_master "instances of sg13g2_antennanq, which no LEF holds" $(CHECK_VIEW_NETLIST) $(VIEW_SELFTEST)/master.v; \
+	expect netlist_pin "instances of sg13g2_antennanp connect Z, which its LEF lacks" $(CHECK_VIEW_NETLIST) $(VIEW_SELFTEST)/master_pin.v; \
+	exit $$status
+
 # Sign-off of a fresh build: the stamps are cleared so that every stage is
 # redone, and each step then runs whatever the others gave. Steps that read
 # the layout are not run when the GDS fails, because they would judge an
-# earlier layout. The sub-makes are called through a variable of their own,
-# so that make -n lists this recipe rather than running it.
+# earlier layout. The views are written ahead of the sign-off command, which
+# compares the committed ones with them, and read back at the end. The
+# sub-makes are called through a variable of their own, so that make -n lists
+# this recipe rather than running it.
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
 SIGNOFF_LOG = $(DUP_BUILD)/signoff.log
 
@@ -103,6 +175,7 @@ signoff:
 	verdict() { signoff run signoff/dup.toml -j 4 2>&1 | tee $(SIGNOFF_LOG); tail -1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS'; }; \
 	step gds $(SIGNOFF_MAKE) gds; \
 	[ "$${summary[0]}" = "PASS  gds" ] || layout=no; \
+	step view-files $(SIGNOFF_MAKE) view-files; \
 	step sign-off verdict; \
 	for check in scan-shift idle-power flow-checks clock-report check-floorplan antenna-strict; do step $$check $(SIGNOFF_MAKE) $$check; done; \
 	step xcheck $(SIGNOFF_MAKE) -f tools/xcheck.mk xcheck; \
