@@ -160,6 +160,8 @@ views-selftest: $(VIEW_FILES)
 # sub-makes are called through a variable of their own, so that make -n lists
 # this recipe rather than running it.
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
+# --release for the release bars, --record to renew runs/signoff.csv
+SIGNOFF_FLAGS =
 SIGNOFF_LOG = $(DUP_BUILD)/signoff.log
 
 signoff:
@@ -172,7 +174,7 @@ signoff:
 		elif "$$@"; then summary+=("PASS  $$name"); \
 		else summary+=("FAIL  $$name"); failed=1; fi; \
 	}; \
-	verdict() { signoff run signoff/dup.toml -j 4 2>&1 | tee $(SIGNOFF_LOG); tail -1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS'; }; \
+	verdict() { signoff run signoff/dup.toml -j 4 $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG); tail -1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS'; }; \
 	step gds $(SIGNOFF_MAKE) gds; \
 	[ "$${summary[0]}" = "PASS  gds" ] || layout=no; \
 	step view-files $(SIGNOFF_MAKE) view-files; \
