@@ -18,6 +18,7 @@ module dup_tb;
   localparam int RESUME = 2;
   localparam int LOCKSTEP = 4;
   localparam int BARRIER = 8;
+  localparam int SCAN_LOAD = 16;
 
   // the interface gives no bound on how soon a core reset closes the ports;
   // four fab_clk edges cover its synchroniser and two register stages
@@ -25,7 +26,13 @@ module dup_tb;
   localparam int READY_EDGES = 16;
   localparam int WATCHDOG_EDGES = 30000;
   localparam int TAIL_EDGES = 3000;
+  localparam int SCAN_SETTLE_EDGES = 300;
   localparam int ERRORS_SHOWN = 5;
+
+  // The workload's status beats span exactly this many core cycles at the
+  // frozen RTL. A slower schedule delivers the same beats later, and only this
+  // bound fails on it.
+  localparam longint WORKLOAD_STATUS_SPAN = 32004;
 
   // clocks and resets
   logic core_clk = 1'b0;
@@ -108,6 +115,7 @@ module dup_tb;
   int tof_jump_to = 0;
   int tof_jump_tile = 0;
   int depth_pos = 0;
+  int scan_tile = -1;
 
   // pacing
   int gap_percent = 0;
@@ -151,6 +159,7 @@ module dup_tb;
   bit done = 1'b0;
   realtime fab_edge_time = 0.0;
   longint status_cycles = -1;
+  longint first_status_cycles = -1;
   longint tile_cycles = 0;
   realtime status_times [TILE_SIZE];
   int statuses = 0;
@@ -254,6 +263,7 @@ module dup_tb;
       flags = tile_flags(guide_tile);
       if ((flags & BARRIER) != 0 && guide_entered != guide_tile) return 1'b0;
       if ((flags & HOLD) != 0 && depth_pos < depth_start(guide_tile)) return 1'b0;
+      if ((flags & SCAN_LOAD) != 0 && scan_tile != guide_tile) return 1'b0;
     end
     return 1'b1;
   endfunction
@@ -266,7 +276,9 @@ module dup_tb;
       if ((flags & BARRIER) != 0 && tof_entered != tof_tile) return 1'b0;
       if ((flags & HOLD) != 0 && depth_pos < depth_start(tof_tile)) return 1'b0;
       if ((flags & LOCKSTEP) != 0 && guide_started < tof_tile) return 1'b0;
+      if ((flags & SCAN_LOAD) != 0 && scan_tile != tof_tile) return 1'b0;
     end
+    if (scan_tile == tof_tile && tof_pos == tof_start(tof_tile + 1) - 1) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -362,6 +374,7 @@ module dup_tb;
     if (want[33]) begin
       if (status_cycles >= 0 && core_cycles - status_cycles > tile_cycles) tile_cycles = core_cycles - status_cycles;
       status_cycles = core_cycles;
+      if (first_status_cycles < 0) first_status_cycles = core_cycles;
       if (statuses < TILE_SIZE) status_times[statuses] = $realtime;
       statuses++;
     end
@@ -534,10 +547,33 @@ module dup_tb;
     repeat (count) @(edge_done);
   endtask
 
+  // The loading slot keeps its old words while scan_mode is high. Only the last
+  // sample word is written after scan_mode falls, and the tile is solved on
+  // the earlier words of that slot.
+  task automatic run_scan_loads();
+    for (int tile = 0; tile < tiles; tile++) begin
+      if ((tile_flags(tile) & SCAN_LOAD) == 0) continue;
+      wait_depth(tile, 0);
+      wait_edges(SCAN_SETTLE_EDGES);
+      #(DRIVE_DELAY);
+      scan_mode = 1'b1;
+      scan_tile = tile;
+      while (!(guide_pos >= guide_start(tile + 1) && tof_pos >= tof_start(tile + 1) - 1)) @(edge_done);
+      wait_edges(SCAN_SETTLE_EDGES);
+      #(DRIVE_DELAY);
+      scan_mode = 1'b0;
+      scan_tile = -1;
+    end
+  endtask
+
   // tests
   task automatic run_workload();
     realtime idle_start;
     wait (done);
+    $display("status beats span %0d core cycles", status_cycles - first_status_cycles);
+    if (status_cycles - first_status_cycles > WORKLOAD_STATUS_SPAN)
+      error($sformatf("the status beats span %0d core cycles, more than the %0d of the tile schedule",
+                      status_cycles - first_status_cycles, WORKLOAD_STATUS_SPAN));
     $display("FIGURE tile_cycles %0d", tile_cycles);
     $display("FIGURE full_start_ns %0.1f", status_times[0]);
     $display("FIGURE full_end_ns %0.1f", status_times[3]);
@@ -671,6 +707,7 @@ module dup_tb;
         error("the run did not end within 20 ms");
         finish_run();
       end
+      run_scan_loads();
     join_none
 
     case (test)
