@@ -7,10 +7,10 @@ SoC between the pixel DMA and the 3D measurement pipeline. Its stream ports
 run on ``fab_clk`` and its solver on ``core_clk``. The two clocks are
 asynchronous, and both must run whenever the block is used or reset.
 
-Figures are those of run 008, the signed-off layout of b26a654, unless they
-are marked *rebuild*. Those come from a rebuild of the committed flow at
-5f34c96 that wrote the hand-off views, whose clock tree figures equal those of
-run 008 to the picosecond.
+Figures are those of run 011, the clean-checkout sign-off of release 1.0 at
+3be1414, whose layout and figures equal those of run 008. Figures marked
+*rebuild* were read from a rebuild of the committed flow at 5f34c96, whose
+views are byte-identical to those committed and compared in run 011.
 
 Outline
 =======
@@ -109,7 +109,7 @@ runs the full height of the die, and every strap must be connected.
      - 2.2 um
      - x = 16.08 + 36 k, k = 0 to 96 (last at 3,472.08)
 
-The static IR drop of run 008 is 0.78 mV (0.07%), with the supply fed at
+The static IR drop of run 011 is 0.78 mV (0.07%), with the supply fed at
 every TopMetal1 strap of the block. The limit of 3% a rail is the block's
 share, and the drop of the chip's own grid adds to it.
 
@@ -159,14 +159,14 @@ Power
    * - full load, sustained workload
      - 217.5 mW, of which 51.1 mW in the SRAMs and 37.3 mW in the clock
        network
-     - sign-off power check, run 008
+     - sign-off power check, run 011
    * - full load, standard cells only
      - 241.167 mW
-     - idle power script, run 008, typical corner (1.20 V, 25 C), final
+     - idle power script, run 011, typical corner (1.20 V, 25 C), final
        parasitics, first to fourth status packet of the sustained workload
    * - idle, standard cells only
      - 15.671 mW (6.50% of full load)
-     - idle power script, run 008, 10 us with both clocks running after the
+     - idle power script, run 011, 10 us with both clocks running after the
        last tile
 
 The two full-load figures come from different analyses and windows and are
@@ -297,7 +297,7 @@ restores the defaults.
 
 A 1280 x 960 frame is 690 tiles, so 30 frames/s leaves 48.3 us a tile. With
 the default sweeps the block takes 4,655 ``core_clk`` cycles (30.0 us) a tile
-in the sustained run of run 008, so the input streams set the frame rate.
+in the sustained run of run 011, so the input streams set the frame rate.
 Raising the sweep counts beyond the defaults can exceed the 7,400 cycles a
 tile (47.7 us) that the specification allows.
 
