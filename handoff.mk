@@ -134,6 +134,12 @@ views-selftest: $(VIEW_FILES)
 	sed -E 's/^( *nom_voltage : )[0-9.]+/\11.08/' $(word 2,$(VIEW_MODELS)) > corner.lib; \
 	sed '0,/^ sg13g2_antennanp /s//sg13g2_antennanq /' $(VIEWS)/dup.v > master.v; \
 	sed '0,/^ sg13g2_antennanp \(\S*\) (.A(/s//sg13g2_antennanp \1 (.Z(/' $(VIEWS)/dup.v > master_pin.v; \
+	sed 's/{depth_\*}\] Metal3 east/{depth_*}] Metal3 west/' $(CURDIR)/flow/pins.tcl > pins_west.tcl; \
+	sed 's/spread \$$block \$$control /spread $$block [lsort $$control] /' $(CURDIR)/flow/pins.tcl > pins_unread.tcl; \
+	awk '/^  PIN depth_tvalid$$/ {pin = 1} pin && /^ *RECT / {rect = $$0; pin = 0} \
+		/^END dup$$/ {print "  OBS"; print "    LAYER Metal3 ;"; print rect; print "  END"} {print}' $(VIEWS)/dup.lef > obstruction_pin.lef; \
+	awk '/^  PIN VDD$$/ {pin = 1} pin && /^ *RECT / {rect = $$0; pin = 0} \
+		/^END dup$$/ {print "  OBS"; print "    LAYER TopMetal1 ;"; print rect; print "  END"} {print}' $(VIEWS)/dup.lef > obstruction_supply.lef; \
 	cd $(CURDIR); \
 	expect gds_top_metal "FAIL dup has 1 shapes on TopMetal2" $(CHECK_VIEW_GDS) $(VIEW_SELFTEST)/top_metal.gds; \
 	expect lef_pin_removed "1 netlist ports have no pin, such as ['tof_tlast']" $(CHECK_VIEW_LEF) $(VIEW_SELFTEST)/pin_removed.lef; \
@@ -142,6 +148,13 @@ views-selftest: $(VIEW_FILES)
 	expect lef_size "SIZE 3500.0 x" $(CHECK_VIEW_LEF) $(VIEW_SELFTEST)/size.lef; \
 	expect lef_top_metal "the abstract uses ['TopMetal2']" $(CHECK_VIEW_LEF) $(VIEW_SELFTEST)/top_metal.lef; \
 	expect lef_outline "draws no outline" $(CHECK_VIEW_LEF) --gds $(VIEW_SELFTEST)/top_metal.gds $(VIEWS)/dup.lef; \
+	expect lef_pins_side "touches ['east'], not the west edge alone" \
+		$(CHECK_VIEW_LEF) --pins $(VIEW_SELFTEST)/pins_west.tcl $(VIEWS)/dup.lef; \
+	expect lef_pins_unread "cannot read the ports of a spread call: [lsort ...]" \
+		$(CHECK_VIEW_LEF) --pins $(VIEW_SELFTEST)/pins_unread.tcl $(VIEWS)/dup.lef; \
+	expect lef_obstruction_pin "signal pins overlap the obstruction on their own layer" \
+		$(CHECK_VIEW_LEF) $(VIEW_SELFTEST)/obstruction_pin.lef; \
+	expect lef_obstruction_supply "shapes under the TopMetal1 obstruction" $(CHECK_VIEW_LEF) $(VIEW_SELFTEST)/obstruction_supply.lef; \
 	expect liberty_clock "depth_tvalid has ['rising_edge'] arcs on ['core_clk'], not ['rising_edge'] on ['fab_clk']" \
 		$(CHECK_VIEW_LIBERTY) $(VIEW_SELFTEST)/clock.lib $(word 2,$(VIEW_MODELS)); \
 	expect liberty_pin "lacks 1 ports, such as ['guide_tlast']" $(CHECK_VIEW_LIBERTY) $(VIEW_SELFTEST)/pin_renamed.lib; \
@@ -184,6 +197,7 @@ signoff:
 	step latency python3 tests/latency/latency.py; \
 	step equivalence $(SIGNOFF_MAKE) equivalence; \
 	step views $(SIGNOFF_MAKE) views; \
+	step views-selftest $(SIGNOFF_MAKE) views-selftest; \
 	[ -s $(SIGNOFF_LOG) ] && echo "signoff: $$(tail -1 $(SIGNOFF_LOG))"; \
 	printf '  %s\n' "$${summary[@]}"; \
 	exit $$failed

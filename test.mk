@@ -1,9 +1,9 @@
-# tests that need no layout, then the flow at full size
+# tests that need no layout, then the flow at full size and the views of its layout
 TEST_BUILD := $(CURDIR)/build/test
 
-.PHONY: test test-model test-units test-bench test-flow
+.PHONY: test test-model test-units test-bench test-flow test-views
 
-test: test-model test-units test-bench test-flow
+test: test-model test-units test-bench test-flow test-views
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
@@ -21,6 +21,15 @@ test-units:
 test-bench:
 	signoff run signoff/dup.toml --only lock,design,bench,mutants -j 8 --out build/test/signoff
 
+# The scan simulation is held to the routed layout of this run, because a kept
+# build folder can hold the final layout of an earlier one.
 test-flow: ci-flow
 	$(MAKE) --no-print-directory equivalence
-	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory scan-shift CHECK_DEF=$(DUP_BUILD)/route.def
+
+# the views of the routed layout, and each read-back check failing on a spoiled copy
+test-views: test-flow
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory view-files
+	$(MAKE) --no-print-directory views-selftest

@@ -72,6 +72,7 @@ class Macro:
         self.size = None
         self.pins = {}
         self.obstructions = {}
+        self.obstruction_polygons = {}
 
 
 class Pin:
@@ -80,61 +81,124 @@ class Pin:
         self.direction = None
         self.use = "SIGNAL"
         self.shapes = []
+        self.polygons = []
+
+
+def lef_statements(path):
+    """Yields (line, words) for the LEF file, one statement at a time, with ';' kept as a word."""
+    words = []
+    first = None
+    for number, raw in enumerate(open(path), 1):
+        line = raw.split("#", 1)[0]
+        for word in line.replace(";", " ; ").split():
+            if first is None:
+                first = number
+            words.append(word)
+            if word == ";":
+                yield first, words
+                words = []
+                first = None
+        # block keywords stand alone on their line and take no ';'
+        if words and words[0] in ("MACRO", "PIN", "PORT", "OBS", "END"):
+            yield first, words
+            words = []
+            first = None
+    if words:
+        raise ViewError(f"{path}:{first}: statement without ';' at the end of the file")
+
+
+def lef_numbers(path, line, words):
+    try:
+        return [float(word) for word in words]
+    except ValueError:
+        raise ViewError(f"{path}:{line}: unread coordinates {' '.join(words)!r}")
+
+
+def read_geometry(path, statements, end_line):
+    """Reads LAYER, RECT and POLYGON statements up to END. Anything else in a port or obstruction fails."""
+    rectangles = []
+    polygons = []
+    layer = None
+    for line, words in statements:
+        keyword = words[0]
+        if keyword == "END" and len(words) == 1:
+            return rectangles, polygons
+        if words[-1] != ";":
+            raise ViewError(f"{path}:{line}: unread statement {' '.join(words)!r} in a port or obstruction")
+        values = words[1:-1]
+        if keyword == "LAYER":
+            # spacing and width options leave the shapes as drawn
+            if len(values) not in (1, 2, 3) or (len(values) == 2 and values[1] != "EXCEPTPGNET") or \
+                    (len(values) == 3 and values[1] not in ("SPACING", "DESIGNRULEWIDTH")):
+                raise ViewError(f"{path}:{line}: unread layer statement {' '.join(words)!r}")
+            layer = values[0]
+            continue
+        if keyword not in ("RECT", "POLYGON"):
+            raise ViewError(f"{path}:{line}: unread statement {' '.join(words)!r} in a port or obstruction")
+        if layer is None:
+            raise ViewError(f"{path}:{line}: {keyword} without a layer")
+        if values[:1] == ["MASK"]:
+            values = values[2:]
+        numbers = lef_numbers(path, line, values)
+        if keyword == "RECT":
+            if len(numbers) != 4:
+                raise ViewError(f"{path}:{line}: RECT with {len(numbers)} values")
+            x0, y0, x1, y1 = numbers
+            rectangles.append((layer, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
+        else:
+            if len(numbers) < 6 or len(numbers) % 2:
+                raise ViewError(f"{path}:{line}: POLYGON with {len(numbers)} values")
+            polygons.append((layer, tuple(zip(numbers[0::2], numbers[1::2]))))
+    raise ViewError(f"{path}:{end_line}: port or obstruction without END")
 
 
 def read_lef(path):
     """The MACROs of a LEF file, with their size, pins and obstructions."""
     macros = {}
-    macro = pin = None
-    layer = None
-    in_obs = False
-    for number, raw in enumerate(open(path), 1):
-        line = raw.split("#", 1)[0].strip()
-        if not line:
+    statements = lef_statements(path)
+    for line, words in statements:
+        # property definitions use MACRO as an object type, followed by ';'
+        if words[0] != "MACRO" or len(words) != 2:
             continue
-        words = line.replace(";", " ;").split()
-        keyword = words[0]
-        if keyword == "MACRO":
-            macro = Macro(words[1])
-            macros[macro.name] = macro
-        elif macro is None:
-            continue
-        elif keyword == "END" and len(words) > 1 and words[1] == macro.name:
-            macro = None
-        elif keyword == "SIZE":
-            macro.size = (float(words[1]), float(words[3]))
-        elif keyword == "PIN":
-            pin = Pin(words[1])
-            macro.pins[pin.name] = pin
-        elif keyword == "OBS":
-            in_obs = True
-            layer = None
-        elif keyword == "END" and len(words) == 1:
-            in_obs = False
-            layer = None
-        elif keyword == "END" and pin is not None and words[1] == pin.name:
-            pin = None
-            layer = None
-        elif keyword == "DIRECTION" and pin is not None:
-            pin.direction = words[1]
-        elif keyword == "USE" and pin is not None:
-            pin.use = words[1]
-        elif keyword == "LAYER":
-            layer = words[1]
-            if in_obs:
-                macro.obstructions.setdefault(layer, [])
-        elif keyword == "RECT":
-            values = [w for w in words[1:] if w not in ("MASK", ";")]
-            try:
-                box = tuple(float(v) for v in values[-4:])
-            except ValueError:
-                raise ViewError(f"{path}:{number}: unread rectangle {line!r}")
-            if layer is None:
-                raise ViewError(f"{path}:{number}: rectangle without a layer")
-            if in_obs:
-                macro.obstructions[layer].append(box)
-            elif pin is not None:
-                pin.shapes.append((layer, box))
+        macro = Macro(words[1])
+        macros[macro.name] = macro
+        pin = None
+        for line, words in statements:
+            keyword = words[0]
+            if keyword == "END" and pin is None:
+                if words[1:] != [macro.name]:
+                    raise ViewError(f"{path}:{line}: {' '.join(words)!r} inside macro {macro.name}")
+                break
+            if keyword == "END":
+                if words[1:] != [pin.name]:
+                    raise ViewError(f"{path}:{line}: {' '.join(words)!r} inside pin {pin.name}")
+                pin = None
+            elif keyword == "PIN" and pin is None:
+                pin = Pin(words[1])
+                macro.pins[pin.name] = pin
+            elif keyword == "PORT" and pin is not None:
+                rectangles, polygons = read_geometry(path, statements, line)
+                pin.shapes.extend(rectangles)
+                pin.polygons.extend(polygons)
+            elif keyword == "OBS" and pin is None:
+                rectangles, polygons = read_geometry(path, statements, line)
+                for layer, box in rectangles:
+                    macro.obstructions.setdefault(layer, []).append(box)
+                for layer, points in polygons:
+                    macro.obstructions.setdefault(layer, [])
+                    macro.obstruction_polygons.setdefault(layer, []).append(points)
+            elif words[-1] != ";":
+                raise ViewError(f"{path}:{line}: unread statement {' '.join(words)!r}")
+            elif keyword == "SIZE" and pin is None:
+                if len(words) != 5 or words[2] != "BY":
+                    raise ViewError(f"{path}:{line}: unread size {' '.join(words)!r}")
+                macro.size = tuple(lef_numbers(path, line, [words[1], words[3]]))
+            elif keyword == "DIRECTION" and pin is not None:
+                pin.direction = words[1]
+            elif keyword == "USE" and pin is not None:
+                pin.use = words[1]
+        else:
+            raise ViewError(f"{path}: macro {macro.name} has no END")
     return macros
 
 
