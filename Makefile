@@ -162,3 +162,4 @@ clean:
 -include checks.mk
 -include test.mk
 -include handoff.mk
+-include harness.mk

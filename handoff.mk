@@ -198,6 +198,8 @@ signoff:
 	step equivalence $(SIGNOFF_MAKE) equivalence; \
 	step views $(SIGNOFF_MAKE) views; \
 	step views-selftest $(SIGNOFF_MAKE) views-selftest; \
+	step harness $(SIGNOFF_MAKE) harness; \
+	step harness-selftest $(SIGNOFF_MAKE) harness-selftest; \
 	[ -s $(SIGNOFF_LOG) ] && echo "signoff: $$(tail -1 $(SIGNOFF_LOG))"; \
 	printf '  %s\n' "$${summary[@]}"; \
 	exit $$failed
