@@ -80,3 +80,30 @@ antenna-strict: $(DUP_BUILD)/dup.gds
 	klayout -b -r $(ANTENNA_BUILD)/strict.drc -rd input=$(ANTENNA_BUILD)/dup.gds -rd topcell=dup \
 		-rd report=$(ANTENNA_BUILD)/antenna.lyrdb > $(ANTENNA_BUILD)/antenna.log 2>&1
 	python3 scripts/count_markers.py $(ANTENNA_BUILD)/antenna.lyrdb
+
+# Static IR drop with the chip's TopMetal2 straps across the block, fed only at
+# their ends on the block edge, against the feed at every TopMetal1 strap that
+# sign-off assumes. The straps are added to the database in memory. The
+# activity is the full-load window that make idle-power records, which must
+# come from the same layout.
+IR_DB ?= $(RESULTS)/6_final.odb
+IR_SPEF ?= $(RESULTS)/6_final.spef
+IR_SAIF ?= $(CHECKS_BUILD)/power/full.saif
+IR_STRAP_PITCH ?= 500
+IR_STRAP_WIDTH ?= 30
+IR_LIMIT_PCT ?= $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/dup.limits.toml)
+IR_BUILD = $(CHECKS_BUILD)/ir
+
+.PHONY: ir-chip-feed
+ir-chip-feed:
+	@test -s $(IR_SAIF) || { echo "ir: no workload activity in $(IR_SAIF), from make idle-power"; exit 1; }
+	@test -n "$(IR_LIMIT_PCT)" || { echo "ir: signoff/dup.limits.toml gives no ir_drop_pct"; exit 1; }
+	@mkdir -p $(IR_BUILD)
+	@status=0; \
+	IR_DB=$(IR_DB) IR_SPEF=$(IR_SPEF) IR_SAIF=$(IR_SAIF) IR_SCOPE=dup IR_SDC=constraints/func.sdc \
+		IR_LIBERTY="$(SLOW_LIBS)" IR_SUPPLY_V=1.08 IR_LIMIT_PCT=$(IR_LIMIT_PCT) \
+		IR_STRAP_PITCH=$(IR_STRAP_PITCH) IR_STRAP_WIDTH=$(IR_STRAP_WIDTH) IR_OUT=$(IR_BUILD) \
+		$(LAYOUT) scripts/ir_chip_feed.tcl > $(IR_BUILD)/ir.log 2>&1 || status=1; \
+	grep -E '^(ir: |IR |Error)' $(IR_BUILD)/ir.log; \
+	grep -q '^IR ' $(IR_BUILD)/ir.log || status=1; \
+	exit $$status

@@ -192,7 +192,7 @@ signoff:
 	[ "$${summary[0]}" = "PASS  gds" ] || layout=no; \
 	step view-files $(SIGNOFF_MAKE) view-files; \
 	step sign-off verdict; \
-	for check in scan-shift idle-power flow-checks clock-report check-floorplan antenna-strict; do step $$check $(SIGNOFF_MAKE) $$check; done; \
+	for check in scan-shift idle-power ir-chip-feed flow-checks clock-report check-floorplan antenna-strict; do step $$check $(SIGNOFF_MAKE) $$check; done; \
 	step xcheck $(SIGNOFF_MAKE) -f tools/xcheck.mk xcheck; \
 	step latency python3 tests/latency/latency.py; \
 	step equivalence $(SIGNOFF_MAKE) equivalence; \
