@@ -78,6 +78,12 @@ Every clock gate over registers that have a reset stays open while that
 reset is asserted, so that the registers see the reset level on a clock edge
 also where a simulation starts with the reset already low.
 
+Each word of an asynchronous buffer has its own clock gate, which opens only
+for a write to that word. In each depth bank the write address, data and mask
+registers are gated by the bank's write, and the read address register by its
+read enable. The read data register is clocked in every cycle, because an
+enable would put a hold multiplexer into the SRAM access path.
+
 Input buffer entries
 ====================
 

@@ -136,6 +136,7 @@ module dup
     .fab_clear(fab_buffer_clear),
     .core_clk(core_clk),
     .core_rst_n(core_buffer_rst_n),
+    .scan_en(scan_en),
     .guide_entry_valid(guide_entry_valid),
     .guide_entry_ready(guide_entry_ready),
     .guide_entry(guide_entry),

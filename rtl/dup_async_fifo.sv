@@ -2,6 +2,8 @@ module dup_async_fifo #(
   parameter int WIDTH = 32,
   parameter int ADDR_BITS = 4
 ) (
+  input  logic             scan_en,
+
   input  logic             wr_clk,
   input  logic             wr_rst_n,
   input  logic             wr_clear,
@@ -69,14 +71,26 @@ module dup_async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      for (int entry = 0; entry < DEPTH; entry++) begin
+  // memory words, each clocked only by its own write
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_word
+
+    logic word_clk;
+
+    dup_clock_gate u_word_gate (
+      .clk(wr_clk),
+      .enable(!wr_rst_n || (wr_push && wr_binary[ADDR_BITS-1:0] == ADDR_BITS'(entry))),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge wr_rst_n) begin
+      if (!wr_rst_n) begin
         memory[entry] <= '0;
+      end else begin
+        memory[entry] <= wr_data;
       end
-    end else if (wr_push) begin
-      memory[wr_binary[ADDR_BITS-1:0]] <= wr_data;
     end
+
   end
 
   // read side

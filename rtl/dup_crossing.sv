@@ -5,6 +5,8 @@ module dup_crossing (
   input  logic        core_clk,
   input  logic        core_rst_n,
 
+  input  logic        scan_en,
+
   input  logic        guide_entry_valid,
   output logic        guide_entry_ready,
   input  logic [34:0] guide_entry,
@@ -35,6 +37,7 @@ module dup_crossing (
     .WIDTH(35),
     .ADDR_BITS(ADDR_BITS)
   ) u_guide_buffer (
+    .scan_en(scan_en),
     .wr_clk(fab_clk),
     .wr_rst_n(fab_rst_n),
     .wr_clear(fab_clear),
@@ -53,6 +56,7 @@ module dup_crossing (
     .WIDTH(35),
     .ADDR_BITS(ADDR_BITS)
   ) u_tof_buffer (
+    .scan_en(scan_en),
     .wr_clk(fab_clk),
     .wr_rst_n(fab_rst_n),
     .wr_clear(fab_clear),
@@ -71,6 +75,7 @@ module dup_crossing (
     .WIDTH(34),
     .ADDR_BITS(ADDR_BITS)
   ) u_depth_buffer (
+    .scan_en(scan_en),
     .wr_clk(core_clk),
     .wr_rst_n(core_rst_n),
     .wr_clear(1'b0),

@@ -4,6 +4,7 @@ module dup_depth_store
   input  logic                                   clk,
   input  logic                                   rst_n,
   input  logic                                   scan_mode,
+  input  logic                                   scan_en,
 
   // port A, banks 0 to 3 and banks 4 to 7
   input  logic [1:0]                             read_enable,
@@ -32,6 +33,7 @@ module dup_depth_store
     // read address register
     logic                      read_enable_q;
     logic [SRAM_ADDR_BITS-1:0] read_address_q;
+    logic                      read_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -41,10 +43,15 @@ module dup_depth_store
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (read_enable[b / 4]) begin
-        read_address_q <= read_address[b / 4];
-      end
+    dup_clock_gate u_read_gate (
+      .clk        (clk),
+      .enable     (read_enable[b / 4]),
+      .test_enable(scan_en),
+      .gated_clk  (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      read_address_q <= read_address[b / 4];
     end
 
     // write data register
@@ -74,6 +81,7 @@ module dup_depth_store
     logic [SRAM_ADDR_BITS-1:0] write_address_q;
     logic [31:0]               write_data_q;
     logic [31:0]               write_mask_q;
+    logic                      write_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -83,12 +91,17 @@ module dup_depth_store
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (write_next) begin
-        write_address_q <= address_next;
-        write_data_q <= data_next;
-        write_mask_q <= mask_next;
-      end
+    dup_clock_gate u_write_gate (
+      .clk        (clk),
+      .enable     (write_next),
+      .test_enable(scan_en),
+      .gated_clk  (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      write_address_q <= address_next;
+      write_data_q <= data_next;
+      write_mask_q <= mask_next;
     end
 
     // read data register

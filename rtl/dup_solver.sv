@@ -186,6 +186,7 @@ module dup_solver
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
     .read_enable    (depth_read_enable),
     .read_address   (depth_read_address),
     .read_data      (read_data),

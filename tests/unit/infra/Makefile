@@ -6,8 +6,8 @@ VERILATOR ?= verilator
 VFLAGS := --binary --timing --assert -j 4 --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style -I$(RTL)
 
 FRAMING_RTL := dup_pkg.sv dup_fab_port.sv dup_fab_guide.sv dup_fab_tof.sv dup_fab_input.sv
-FIFO_RTL := dup_sync.sv dup_async_fifo.sv
-STREAM_RTL := dup_pkg.sv dup_sync.sv dup_reset_sync.sv dup_async_fifo.sv dup_crossing.sv \
+FIFO_RTL := dup_sync.sv dup_clock_gate.sv dup_async_fifo.sv
+STREAM_RTL := dup_pkg.sv dup_clock_gate.sv dup_sync.sv dup_reset_sync.sv dup_async_fifo.sv dup_crossing.sv \
 	dup_fab_port.sv dup_fab_guide.sv dup_fab_tof.sv dup_fab_input.sv dup_fab_output.sv dup_reset_ctrl.sv
 DRAIN_RTL := dup_pkg.sv dup_clock_gate.sv dup_drain.sv dup_power_ctrl.sv
 MODELS := $(ROOT)/tests/models/sg13g2_slgcp_1.v
@@ -18,8 +18,8 @@ BENCHES := fab_framing_tb async_fifo_tb stream_reset_tb drain_tb
 all: $(BENCHES)
 
 fab_framing_tb_SOURCES := $(addprefix $(RTL)/,$(FRAMING_RTL))
-async_fifo_tb_SOURCES := $(addprefix $(RTL)/,$(FIFO_RTL))
-stream_reset_tb_SOURCES := $(addprefix $(RTL)/,$(STREAM_RTL))
+async_fifo_tb_SOURCES := $(addprefix $(RTL)/,$(FIFO_RTL)) $(MODELS)
+stream_reset_tb_SOURCES := $(addprefix $(RTL)/,$(STREAM_RTL)) $(MODELS)
 drain_tb_SOURCES := $(addprefix $(RTL)/,$(DRAIN_RTL)) $(MODELS)
 
 define bench_build

@@ -22,6 +22,7 @@ module async_fifo_tb;
     .WIDTH(WIDTH),
     .ADDR_BITS(ADDR_BITS)
   ) dut (
+    .scan_en(1'b0),
     .wr_clk(wr_clk),
     .wr_rst_n(wr_rst_n),
     .wr_clear(1'b0),

@@ -115,6 +115,7 @@ module stream_reset_tb;
   );
 
   dup_crossing u_crossing (
+    .scan_en(1'b0),
     .fab_clk(fab_clk),
     .fab_rst_n(fab_side_rst_n),
     .fab_clear(fab_buffer_clear),
