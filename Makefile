@@ -54,7 +54,8 @@ $(DUP_BUILD)/floorplan.def: $(STAMPS)/floorplan
 	$(call WRITE_DEF,2_floorplan,floorplan)
 
 # placement, scan stitching, pins and setup repair
-INPUTS_place = $(DUP_BUILD)/floorplan.def flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/place_repair.tcl
+INPUTS_place = $(DUP_BUILD)/floorplan.def flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/place_repair.tcl \
+	flow/hotspot.tcl flow/units.tcl
 place: $(DUP_BUILD)/place.def
 $(DUP_BUILD)/place.def: $(STAMPS)/place
 	$(FLOW) do-place
@@ -75,7 +76,7 @@ $(DUP_BUILD)/grt.def: $(STAMPS)/grt
 	$(call WRITE_DEF,5_1_grt,grt)
 
 # detailed route, antenna repair and fill cells
-INPUTS_route = $(DUP_BUILD)/grt.def flow/config.mk flow/post_fill.tcl
+INPUTS_route = $(DUP_BUILD)/grt.def flow/config.mk flow/post_fill.tcl tools/route_repair.tcl
 route: $(DUP_BUILD)/route.def
 $(DUP_BUILD)/route.def: $(STAMPS)/route
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

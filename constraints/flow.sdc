@@ -17,3 +17,9 @@ source constraints/common.sdc
 # it constant in each mode instead.
 set_max_delay 16.0 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
+
+# Sign-off times the slow corner with 12% more wire capacitance than the kit's
+# nominal extraction rules, which the layout uses. On a weakly driven net with
+# a long wire that costs up to 0.6 ns of a path, so the layout keeps every
+# slew under 0.9 ns at the slow corner.
+set_max_transition 0.9 [current_design]

@@ -20,16 +20,19 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ
 export CORNERS = slow fast
 
 # floorplan
-# The outline was frozen with the RTL, where the netlist filled 56% of the
-# core, and no longer follows the netlist.
-export DIE_AREA = 0 0 3513.12 2351.16
-export CORE_AREA = 10.08 11.34 3503.04 2339.82
+# The outline of release 1.1 is fixed, and no longer follows the netlist. Its
+# core is 68% full at the floorplan, where the tightest area of the global
+# route stays within what detailed routing can fill.
+export DIE_AREA = 0 0 3178.56 2128.14
+export CORE_AREA = 10.08 11.34 3168.48 2116.80
 export SKIP_REPAIR_TIE_FANOUT = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export MACRO_KEEPOUT = 20
 export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
+# the pin gap on the west and east edges, for about one pin a micrometre
+export EDGE_PIN_GAP = 120
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
@@ -42,8 +45,15 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.70
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# The centre, where the sample file, the window and the depth store meet,
+# gets three sites of room beside each of their cells. The placer raises the
+# density of the rest to make room for them.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hotspot.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/hotspot.tcl
+export HOTSPOT_PADDING = window 3 sample_file 3 depth_store 3
 
 # clock tree
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3
@@ -53,6 +63,8 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SRAM_CLOCK_LEAD = 0.5
 export SRAM_CLOCK_TOLERANCE = 0.1
 export SRAM_CLOCK_SEGMENT = 700
+export SRAM_CLOCK_CELL = sg13g2_buf_16
+export SRAM_CLOCK_DELAY_CELL = sg13g2_buf_2
 
 # Skew is held to the 300 ps about the mean within which sign-off wants the
 # port registers. The 5% derates on each side of a tree branch cost a tenth of
@@ -68,10 +80,15 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/post_fill.tcl
 
+# routed repair, timed with extracted wires
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_repair.tcl
+export ROUTED_SETUP_MARGIN = 0.1
+export ROUTED_HOLD_MARGIN = 0
+
 # repair
 export HOLD_SLACK_MARGIN = 0.1
 
-# Cells are 42 of the 56% at the floorplan, and the tree and repairs may add a
+# Cells are 51 of the 68% at the floorplan, and the tree and repairs may add a
 # fifth to them before the layout counts as bloated.
-export UTILISATION_LIMIT = 65
+export UTILISATION_LIMIT = 80
 export SKIP_REPORT_METRICS = 1

@@ -58,8 +58,14 @@ set edge_width [$edge_master getHeight]
 set edge_height [$edge_master getWidth]
 set band_bottom [expr {[$core yMin] + $depth_height}]
 set band_top [expr {[$core yMax] - $depth_height}]
-set edge_gap [expr {($band_top - $band_bottom - 2 * $edge_height) / 3.0}]
-if {$edge_gap < 2 * $::env(MACRO_KEEPOUT) * $dbu} {
+# The gap between a side's two banks holds that side's pins. It is at least
+# EDGE_PIN_GAP, and the gaps above and below give way to it down to two
+# keep-outs.
+set free [expr {$band_top - $band_bottom - 2 * $edge_height}]
+set least [expr {2 * $::env(MACRO_KEEPOUT) * $dbu}]
+set pin_gap [expr {max($free / 3.0, $::env(EDGE_PIN_GAP) * $dbu)}]
+set edge_gap [expr {($free - $pin_gap) / 2.0}]
+if {$edge_gap < $least} {
     error "macros: core too low for two stacked edge banks a side"
 }
 set upper_y [expr {$band_top - $edge_gap - $edge_height}]

@@ -1,6 +1,7 @@
 set ::block [ord::get_db_block]
 set ::dbu [$::block getDbUnitsPerMicron]
-set ::branch_cell [[ord::get_db] findMaster sg13g2_buf_16]
+set ::branch_cell [[ord::get_db] findMaster $::env(SRAM_CLOCK_CELL)]
+set ::delay_cell [[ord::get_db] findMaster $::env(SRAM_CLOCK_DELAY_CELL)]
 set ::segment [expr {$::env(SRAM_CLOCK_SEGMENT) * $::dbu}]
 set lead $::env(SRAM_CLOCK_LEAD)
 set tolerance $::env(SRAM_CLOCK_TOLERANCE)
@@ -69,6 +70,7 @@ proc tree_points {net_name} {
 
 # A branch is a chain of buffers from a tree point to the SRAM, one every
 # segment along an L-shaped path, with extra buffers at the SRAM end to delay it.
+# These drive only the next one, so they are a smaller cell.
 proc remove_branch {inst_name} {
     for {set stage 0} {[set inst [$::block findInst "${inst_name}__clock_branch_$stage"]] ne "NULL"} {incr stage} {
         odb::dbInst_destroy $inst
@@ -95,7 +97,8 @@ proc build_branch {inst_name pins tap extra} {
             set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($along - $run_x)}]
         }
         set name "${inst_name}__clock_branch_$stage"
-        set buffer [odb::dbInst_create $::block $::branch_cell $name]
+        set cell [expr {$stage < $spaced ? $::branch_cell : $::delay_cell}]
+        set buffer [odb::dbInst_create $::block $cell $name]
         $buffer setLocation [expr {round($x)}] [expr {round($y)}]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net

@@ -12,7 +12,13 @@ proc unit_of_name {name} {
     if {[regexp {^u_solver\.(u_window|u_prolong|u_sequencer|u_sample_file|u_depth_store|u_edge_store)\.} $name -> unit]} {
         return [string range $unit 2 end]
     }
-    if {[regexp {^(u_loader|u_crossing|u_fab_input|u_drain|u_fab_output)\.} $name -> unit]} {
+    if {[string match {u_crossing.u_depth_buffer.*} $name]} {
+        return output_crossing
+    }
+    if {[string match {u_crossing.*} $name]} {
+        return input_crossing
+    }
+    if {[regexp {^(u_loader|u_fab_input|u_drain|u_fab_output)\.} $name -> unit]} {
         return [string range $unit 2 end]
     }
     return ""

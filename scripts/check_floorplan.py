@@ -8,10 +8,12 @@ import sys
 
 DEPTH_MASTER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 EDGE_MASTER = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-FROZEN_DIE = (3513.12, 2351.16)
-FROZEN_CORE = (10.08, 11.34, 3503.04, 2339.82)
-# placement spreads cells to a density of 0.60
-UTILISATION_CEILING = 60.0
+# the outline fills 68% of the core at the floorplan, with flip-flops counted
+# as their scan twins
+UTILISATION_CEILING = 69.0
+# width 1.5 times height, to a row and a site
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.003
 CHAINS = 64
 CHAIN_LIMIT = 500
 TOP_SIGNAL_LAYER = "Metal5"
@@ -132,7 +134,7 @@ def bank_index(name):
     return int(found.group(1)) if found else None
 
 
-def check_outline(check, design, sizes):
+def check_outline(check, design, sizes, settings):
     area = 0.0
     for master, *_ in design.components.values():
         width, height = sizes[master]
@@ -144,8 +146,12 @@ def check_outline(check, design, sizes):
     core = [v / design.dbu for v in design.core]
     print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, core {core_width:.2f} x {core_height:.2f} um, "
           f"utilisation {utilisation:.2f} %")
-    check.expect(die == [0.0, 0.0, *FROZEN_DIE], f"die {die} is not the frozen outline {FROZEN_DIE}")
-    check.expect(all(abs(a - b) < 1e-6 for a, b in zip(core, FROZEN_CORE)), f"core {core} is not the frozen core {FROZEN_CORE}")
+    outline = [float(v) for v in settings["DIE_AREA"].split()]
+    core_area = [float(v) for v in settings["CORE_AREA"].split()]
+    check.expect(all(abs(a - b) < 1e-6 for a, b in zip(die, outline)), f"die {die} is not the outline {outline} of the settings")
+    check.expect(all(abs(a - b) < 1e-6 for a, b in zip(core, core_area)), f"core {core} is not the core {core_area} of the settings")
+    aspect = core_width / core_height
+    check.expect(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, f"core width {aspect:.4f} times its height, not {ASPECT}")
     for x, y, length in design.rows:
         inside = design.core[0] <= x and x + length <= design.core[2] and design.core[1] <= y < design.core[3]
         check.expect(inside, f"row at {x / design.dbu} {y / design.dbu} lies outside the core")
@@ -384,7 +390,7 @@ def main():
     missing = {c[0] for c in floorplan.components.values()} - set(sizes)
     if missing:
         sys.exit("no LEF size for " + " ".join(sorted(missing)))
-    check_outline(check, floorplan, sizes)
+    check_outline(check, floorplan, sizes, settings)
     check_macros(check, floorplan, sizes, keepout, site[0])
     check_layers(check, floorplan, settings)
 
