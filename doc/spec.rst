@@ -390,13 +390,23 @@ reported apart and not counted in the ratio.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 8cfca12, and a later change needs a reason from a
-report, a review finding or a failing test. The outline follows from the
-synthesised area at freeze: 3,411,694 um2 of cells, with flip-flops at the
+The RTL was frozen at commit 8cfca12, and a later change needs a reason from a
+report, a review finding or a failing test. Release 1.0 took its outline from
+the synthesised area at freeze: 3,411,694 um2 of cells, with flip-flops at the
 area of their scan twins, and 1,142,855 um2 of SRAMs give at 56% utilisation
 and an aspect of 1.5 a core of 3,492.96 x 2,328.48 um and a die of 3,513.12 x
-2,351.16 um (8,259,907 um2). The macro arrangement of the architecture needs a
-core of about 2,950 x 1,970 um, so it is kept.
+2,351.16 um (8,259,907 um2).
+
+Release 1.1 changes the RTL once, at 0501fba, for power. The sign-off power
+report of a smaller layout gave 216 mW against the 207 mW target, and showed
+the words of the three crossing buffers and the write and read address
+registers of the depth banks clocked in every cycle behind hold multiplexers.
+Each of them now has a clock gate, and no port behaves differently. The
+synthesised area is then 3,378,244 um2 of cells as scan twins, and the
+outline of release 1.1 fills 68% of its core: a core of 3,158.40 x 2,105.46 um
+and a die of 3,178.56 x 2,128.14 um (6,764,421 um2). Run 012 gives the reason
+for 68%. The macro arrangement of the architecture is kept, with the gap
+between the two edge banks of a side widened to 120 um for its pins.
 
 Size
 ====
