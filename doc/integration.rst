@@ -7,30 +7,34 @@ SoC between the pixel DMA and the 3D measurement pipeline. Its stream ports
 run on ``fab_clk`` and its solver on ``core_clk``. The two clocks are
 asynchronous, and both must run whenever the block is used or reset.
 
-Figures are those of run 011, the clean-checkout sign-off of release 1.0 at
-3be1414, whose layout and figures equal those of run 008. Figures marked
-*rebuild* were read from a rebuild of the committed flow at 5f34c96, whose
-views are byte-identical to those committed and compared in run 011.
+These notes describe release 1.1. Its layout is the one that the committed
+flow builds at 43c0489, and the abstract and timing models committed at
+3d23cc8 were written from that layout. The RTL changed once for release 1.1,
+at 0501fba, for power, and no port behaves differently. Each table names the
+run, commit or command behind its figures.
 
 Outline
 =======
 
-The outline was frozen at RTL freeze, and the floorplan check fails on any
-other die or core.
+The outline of release 1.1 is set in the flow's settings at 68% utilisation
+at the floorplan, the smallest at which the tightest area of the global route
+stays within what detailed routing can fill (run 012). The floorplan check
+fails on any other die or core. The die is 18% smaller than that of release
+1.0 (8,259,907 um2).
 
-.. list-table::
+.. list-table:: Outline (flow settings and make flow-checks, layout of 43c0489)
    :header-rows: 1
 
    * - item
      - value
    * - die
-     - 3,513.12 x 2,351.16 um (8,259,907 um2), origin at the lower left corner
+     - 3,178.56 x 2,128.14 um (6,764,421 um2), origin at the lower left corner
    * - core
-     - 3,492.96 x 2,328.48 um, from (10.08, 11.34) to (3,503.04, 2,339.82) um
+     - 3,158.40 x 2,105.46 um, from (10.08, 11.34) to (3,168.48, 2,116.80) um
    * - die to core
      - 10.08 um on the west and east edges, 11.34 um on the south and north edges
    * - routed cells and SRAMs
-     - 4,745,752 um2, 58.35% of the core
+     - 4,741,010 um2, 71.29% of the core
 
 Pins
 ====
@@ -38,9 +42,9 @@ Pins
 The LEF abstract in ``views/dup.lef`` is the place of record for every pin.
 Each signal pin is one rectangle at the die edge, 0.72 um deep and 0.2 um
 wide. The positions below are pin centres along the edge, in die
-coordinates, from the rebuild.
+coordinates.
 
-.. list-table::
+.. list-table:: Signal pins (abstract of 3d23cc8)
    :header-rows: 1
 
    * - side
@@ -53,47 +57,53 @@ coordinates, from the rebuild.
      - ``guide_tdata[0]`` to ``[31]``, ``guide_tlast``, ``guide_tready``,
        ``guide_tvalid``
      - 35
-     - y 1,115.10 to 1,173.90
+     - y 1,024.38 to 1,062.60
    * - west
      - Metal3
      - ``tof_tdata[0]`` to ``[31]``, ``tof_tlast``, ``tof_tready``,
        ``tof_tvalid``
      - 35
-     - y 1,175.58 to 1,233.96
+     - y 1,063.86 to 1,102.08
    * - east
      - Metal3
      - ``depth_tdata[0]`` to ``[31]``, ``depth_tlast``, ``depth_tready``,
        ``depth_tuser``, ``depth_tvalid``
      - 36
-     - y 1,115.94 to 1,233.12
+     - y 1,024.80 to 1,101.66
    * - south
      - Metal2
      - ``scan_in[i]`` and ``scan_out[i]`` side by side, chains 0 to 31
      - 64
-     - x 734.40 to 918.24
+     - x 733.44 to 807.84
    * - south
      - Metal2
      - ``scan_mode``, ``core_rst_n``, ``core_clk``, ``fab_clk``,
        ``fab_rst_n``, ``scan_en``
      - 6
-     - x 1,678.08 to 1,834.56
+     - x 1,557.60 to 1,620.48
    * - south
      - Metal2
      - ``scan_in[i]`` and ``scan_out[i]`` side by side, chains 32 to 63
      - 64
-     - x 2,594.40 to 2,778.24
+     - x 2,370.24 to 2,444.64
 
 The west and east pins lie in the gap between the two edge banks on each
 side, and the south pins in the three gaps between the lower depth banks.
 The north edge has no pin.
 
+On the pin's own layer the abstract cuts its obstruction back around each
+signal pin by the layer's spacing to a wide shape (0.21 um on Metal2 and
+Metal3), and the cut runs out to the die edge. A chip router therefore
+reaches each pin through a channel 0.62 um wide and 0.93 um deep, straight
+in from outside the edge.
+
 Supply
 ======
 
 The supply pins are the vertical TopMetal1 straps of the block's grid. Each
-runs the full height of the die, and every strap must be connected.
+runs the full height of the die, and every strap must be fed.
 
-.. list-table:: Supply straps (rebuild)
+.. list-table:: Supply straps (abstract of 3d23cc8)
    :header-rows: 1
 
    * - pin
@@ -101,51 +111,56 @@ runs the full height of the die, and every strap must be connected.
      - width
      - centres (um)
    * - ``VDD``
-     - 97
+     - 88
      - 2.2 um
-     - x = 34.08 + 36 k, k = 0 to 96 (last at 3,490.08)
+     - x = 34.08 + 36 k, k = 0 to 87 (last at 3,166.08)
    * - ``VSS``
-     - 97
+     - 88
      - 2.2 um
-     - x = 16.08 + 36 k, k = 0 to 96 (last at 3,472.08)
+     - x = 16.08 + 36 k, k = 0 to 87 (last at 3,148.08)
 
-The static IR drop of run 011 is 0.78 mV (0.07%), with the supply fed at
-every TopMetal1 strap of the block. The limit of 3% a rail is the block's
-share, and the drop of the chip's own grid adds to it.
+The TopMetal1 obstruction stops 1.64 um, the layer's spacing, short of each
+strap on either side, so the chip can land TopVia2 anywhere along a strap.
 
-The chip feeds the straps from its TopMetal2 grid through TopVia2 at each
-crossing with a strap of the same net. A strap draws about 2.1 mA (217.5 mW at
-1.08 V over 97 straps) and has 22.4 ohm end to end at the 0.021 ohm/sq of
-TopMetal1 in the technology LEF. With a load spread evenly along a strap,
-feeds P apart on a strap of length L add a drop of about I R (P/L)^2 / 8 at
-the midpoint between two feeds. The table gives that estimate. It was
-calculated, not analysed, and leaves the SRAMs' concentrated current out.
-OpenROAD's grid analysis was tried on the rebuild with sources on the straps
-at a pitch of 10, 219, 439 and 2,000 tracks. It gave the same worst drop each
-time, so the setting did not thin the sources, and the analysis gives no
-figure here.
+The static IR drop below was analysed on the layout of 43c0489 with the
+activity of the full-load window of the sustained workload, at the slow
+corner (1.08 V), 216.2 mW in all. The first row feeds the grid at every
+TopMetal1 strap, as sign-off does. The other rows add the chip's TopMetal2
+straps across the block, 30 um wide in ``VDD`` and ``VSS`` pairs 5 um apart
+(rule TM2.bR), joined by a TopVia2 array at each crossing with a strap of
+their net, and feed them only at their two ends on the west and east edges.
+The limit of 3% a rail is the block's share, and the drop of the chip's own
+grid adds to it.
 
-.. list-table:: Added drop with fewer feeds (estimate)
+.. list-table:: Static IR drop (make ir-chip-feed on the layout of 43c0489)
    :header-rows: 1
 
-   * - feeds on each strap
-     - added drop
-   * - every 250 um
-     - 0.07 mV
-   * - every 500 um
-     - 0.26 mV
-   * - every 1,000 um
-     - 1.05 mV
-   * - at the south and north edges only
-     - 5.8 mV (0.54%)
-   * - at one edge only
-     - 23.3 mV (2.16%)
+   * - feed
+     - ``VDD``
+     - ``VSS``
+   * - at every TopMetal1 strap
+     - 2.19 mV (0.20%)
+     - 2.85 mV (0.26%)
+   * - TopMetal2 straps every 250 um
+     - 6.16 mV (0.57%)
+     - 6.45 mV (0.60%)
+   * - TopMetal2 straps every 500 um
+     - 9.68 mV (0.90%)
+     - 9.89 mV (0.92%)
+   * - TopMetal2 straps every 1,000 um
+     - 15.30 mV (1.42%)
+     - 14.98 mV (1.39%)
+   * - TopMetal2 straps at the south and north edges only
+     - 23.78 mV (2.20%)
+     - 23.52 mV (2.18%)
 
-The chip should cross every ``VDD`` and ``VSS`` strap with TopMetal2 straps
-at most 500 um apart, which keeps the block near 1.0 mV. Leaving every second
-strap of a net unconnected doubles the current of each fed strap and so
-doubles the added drop. A feed from one edge alone uses 72% of the block's
-share before any drop of the chip's grid.
+The worst drop lies near the centre of the block in each case, farthest from
+the feeds. The chip should cross the block with ``VDD`` and ``VSS`` TopMetal2
+straps at most 500 um apart, which keeps the block under 1% a rail and leaves
+22.5 mV of the 32.4 mV limit to the chip's grid. A feed from the south and
+north edges alone uses 73% of the limit before any drop of the chip's grid.
+The analysis joins every TopMetal1 strap at each crossing, and the figures do
+not hold for a chip grid that leaves straps unconnected.
 
 Power
 =====
@@ -157,17 +172,15 @@ Power
      - power
      - analysis
    * - full load, sustained workload
-     - 217.5 mW, of which 51.1 mW in the SRAMs and 37.3 mW in the clock
+     - 205.4 mW, of which 51.1 mW in the SRAMs and 32.6 mW in the clock
        network
-     - sign-off power check, run 011
-   * - full load, standard cells only
-     - 241.167 mW
-     - idle power script, run 011, typical corner (1.20 V, 25 C), final
-       parasitics, first to fourth status packet of the sustained workload
-   * - idle, standard cells only
-     - 15.671 mW (6.50% of full load)
-     - idle power script, run 011, 10 us with both clocks running after the
-       last tile
+     - sign-off power check, run 013
+   * - full load and idle, standard cells only
+     - 228.6 mW at full load, 4.63 mW idle (2.02% of full load)
+     - idle power script, run 013, typical corner (1.20 V, 25 C), final
+       parasitics, full load from the first to the fourth status packet of
+       the sustained workload, idle for 10 us with both clocks running after
+       the last tile
 
 The two full-load figures come from different analyses and windows and are
 not expected to agree.
@@ -189,13 +202,14 @@ Clocks
      - the three stream ports
 
 The timing models give the insertion delay of each clock pin as a table over
-the slew at the pin (``min_clock_tree_path`` and ``max_clock_tree_path``).
-The earliest sinks of ``core_clk`` are the SRAM clock pins, which are clocked
-about 0.5 ns ahead of the registers. The register insertion below is that of
-the clock tree report, with the sg13g2_buf_4 that the block's constraints
-place on every input driving the pin, and includes the 5% late derate.
+the slew at the pin (``min_clock_tree_path`` and ``max_clock_tree_path``),
+read below at 0.1 ns. The earliest sinks of ``core_clk`` are the SRAM clock
+pins, which are clocked about 0.5 ns ahead of the register mean at the slow
+corner. The register insertion below is that of the clock tree report, with
+the sg13g2_buf_4 that the block's constraints place on every input driving
+the pin, and includes the 5% late derate.
 
-.. list-table:: Insertion delay (rebuild)
+.. list-table:: Insertion delay (models of 3d23cc8, make clock-report on the layout of 43c0489)
    :header-rows: 1
 
    * - pin
@@ -205,23 +219,23 @@ place on every input driving the pin, and includes the 5% late derate.
      - SRAM clock pins
    * - ``core_clk``
      - slow
-     - 1.744 / 2.373 ns
-     - 2.309 to 2.511 ns (2.404 ns)
-     - 1.851 to 1.951 ns
+     - 1.483 / 2.066 ns
+     - 2.088 to 2.234 ns (2.168 ns)
+     - 1.623 to 1.700 ns
    * - ``core_clk``
      - fast
-     - 0.800 / 1.082 ns
-     - 1.037 to 1.127 ns (1.084 ns)
-     - 0.831 to 0.878 ns
+     - 0.686 / 0.970 ns
+     - 0.909 to 1.032 ns (0.971 ns)
+     - 0.735 to 0.780 ns
    * - ``fab_clk``
      - slow
-     - 1.082 / 1.095 ns
-     - 1.175 to 1.188 ns (1.183 ns)
+     - 1.025 / 1.056 ns
+     - 1.143 to 1.174 ns (1.157 ns)
      -
    * - ``fab_clk``
      - fast
-     - 0.506 / 0.522 ns
-     - 0.529 to 0.545 ns (0.538 ns)
+     - 0.503 / 0.521 ns
+     - 0.541 to 0.561 ns (0.551 ns)
      -
 
 The chip's clock tree should treat each clock pin as one sink with the
@@ -297,7 +311,8 @@ restores the defaults.
 
 A 1280 x 960 frame is 690 tiles, so 30 frames/s leaves 48.3 us a tile. With
 the default sweeps the block takes 4,655 ``core_clk`` cycles (30.0 us) a tile
-in the sustained run of run 011, so the input streams set the frame rate.
+in the sustained run, on the RTL of 0501fba and on the netlist of the layout
+of 43c0489, so the input streams set the frame rate.
 Raising the sweep counts beyond the defaults can exceed the 7,400 cycles a
 tile (47.7 us) that the specification allows.
 
@@ -334,7 +349,7 @@ Scan shift runs at 25 MHz on both clock pins with ``scan_mode`` and
 mission mode the chip must hold both low. Each chain lies within one clock
 domain, and no chain inverts its data.
 
-.. list-table:: Scan chains (rebuild, 28,001 flip-flops)
+.. list-table:: Scan chains (netlist of the layout of 43c0489, 28,001 flip-flops)
    :header-rows: 1
 
    * - chains
@@ -377,10 +392,13 @@ not known.
 Edge and keep-outs
 ==================
 
-The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole outline,
-so the chip routes to the pins from outside the edge only, and may cross the
-block on TopMetal2 alone. The pin spans above need a free routing channel on
-Metal2 and Metal3 along the edge.
+The abstract obstructs Metal1, Metal4 and Metal5 over the whole outline. On
+Metal2 and Metal3 it leaves only the channel of each signal pin open (section
+Pins), and on TopMetal1 only the supply straps with their spacing (section
+Supply). TopMetal2 and TopVia2 are not obstructed. A chip router thus reaches
+the signal pins from outside the edge alone, lands TopVia2 on the supply
+straps from above, and may cross the block on TopMetal2 alone. The pin spans
+above need a free routing channel on Metal2 and Metal3 along the edge.
 
 The block draws nothing on TopMetal2 or TopVia2, and ``make gds`` and
 ``make views`` both fail on a shape there. The kit's rule TM2.bR (5 um
@@ -394,10 +412,12 @@ Hand-off views
 ==============
 
 ``make views`` writes the views from the final layout and reads each one
-back. ``make views-selftest`` shows that each read-back check fails on a
-spoiled copy. The LEF and both timing models are committed in ``views/`` by
-``make views-commit``, and the sign-off compares them with those written from
-the layout that it signs off. The GDS, netlist, SPEF and SDC are built, not
+back. The abstract's check fails where a signal pin lies under the
+obstruction on its layer or a supply strap under the TopMetal1 obstruction.
+``make views-selftest`` shows that each read-back check fails on a spoiled
+copy. The LEF and both timing models are committed in ``views/`` by ``make
+views-commit``, and the sign-off compares them with those written from the
+layout that it signs off. The GDS, netlist, SPEF and SDC are built, not
 committed.
 
 .. list-table::
@@ -414,7 +434,8 @@ committed.
        grid and its TopVia2 onto the supply straps
    * - ``views/dup.lef``
      - outline, pins with their antenna areas, supply straps, an obstruction
-       on every layer from Metal1 to TopMetal1
+       on Metal1 to TopMetal1 that leaves a channel from the edge to each
+       signal pin on its layer and each supply strap clear on TopMetal1
      - everything inside the outline
      - antenna diodes where the chip's wires to a pin exceed the ratio that
        the pin's antenna areas give. The merged GDS is checked with the
@@ -453,3 +474,99 @@ committed.
 The timing models were made one corner a session, with no driving cell on
 the inputs. Their ``area`` attribute is the writing tool's sum and not the
 outline, for which the LEF is the record.
+
+Chip-level harness
+==================
+
+``make harness`` places the abstract and timing models of ``views/`` in a
+chip of its own and routes and times them as a chip would. It first checks
+the abstract. Each signal pin must lie on its side and layer of the
+floorplan with a clear way in from the edge, each supply strap must be clear
+on TopMetal1, and nothing may be obstructed on TopMetal2 or TopVia2.
+
+The harness die is about 100 um larger than the block on each side, with the
+block on the block's own tracks. A TopMetal2 grid of 10 um straps, 10 um
+apart at a pitch of 200 um, crosses the whole die and feeds the block's
+straps through TopVia2. Each signal pin on one clock gets a harness register
+beside it, just outside a 10 um halo. An input is driven by a toggling
+register through the driving cell that the limits give its port, and an
+output is captured by a register. The clock trees are built to the block's
+insertion delay from its models, and the harness routes on Metal2 to Metal5.
+Each path through a pin is timed with the block's models, for setup at the
+slow corner and for hold at the fast corner, and split at the pin. The
+harness's side must stay within the port's budget, and the block's side
+within the rest of the period less the uncertainty. ``make
+harness-selftest`` shows each check failing on a spoiled abstract, grid or
+budget, and both targets run in ``make signoff``.
+
+.. list-table:: Harness (make harness on the views of 3d23cc8)
+   :header-rows: 1
+
+   * - item
+     - result
+   * - die
+     - 3,379.20 x 2,328.90 um, block at (100.32, 100.38) um
+   * - abstract
+     - 240 signal pins on their sides with a clear way in, 176 supply straps
+       clear on TopMetal1
+   * - ports
+     - 233 on harness registers, 7 on top-level ports (the two clock pins
+       and the five ports named below)
+   * - routing
+     - 730 nets routed, none unrouted, no routing or antenna violation
+   * - grid
+     - all 176 block straps fed, each by 11 or more TopVia2 arrays at most
+       200 um apart, TM2.bR held with 10 um between the closest wide lines
+
+The worst slack of each group of ports is given below on each side of the
+block's pin. The harness's slack is what the port's budget leaves over the
+harness's own wire and cells, so the stream inputs use less than 0.9 ns of
+their 4.0 ns.
+
+.. list-table:: Port budgets in the harness (make harness on the views of 3d23cc8)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - delay outside the block (ns)
+     - setup slack at the slow corner, harness / block (ns)
+     - hold slack at the fast corner, harness / block (ns)
+   * - guide and ToF inputs (66)
+     - ``fab_clk``
+     - 0 to 4.0
+     - 3.103 / 3.819
+     - 0.222 / 0.255
+   * - ``guide_tready``, ``tof_tready``
+     - ``fab_clk``
+     - 0 to 4.0
+     - 3.019 / 3.972
+     - 0.113 / 0.695
+   * - depth outputs (35)
+     - ``fab_clk``
+     - 0 to 5.0
+     - 4.053 / 3.923
+     - 0.077 / 0.192
+   * - ``depth_tready``
+     - ``fab_clk``
+     - 0 to 5.0
+     - 4.610 / 2.412
+     - 0.164 / 0.163
+   * - ``fab_rst_n``, ``scan_in[0]`` to ``[3]``, ``scan_out[0]`` to ``[3]``
+     - ``fab_clk``
+     - 0 to 4.0
+     - 3.166 / 3.562
+     - 0.092 / 0.285
+   * - ``scan_in[4]`` to ``[63]``, ``scan_out[4]`` to ``[63]``
+     - ``core_clk``
+     - 0 to 2.58
+     - 0.956 / 1.527
+     - 0.124 / 0.025
+
+Some ports are left out. ``core_rst_n``, which the models time against both
+clocks, ``scan_en`` and ``scan_mode``, which mission mode holds constant, and
+``tof_tdata[28]`` and ``[29]``, which the block does not read, go to
+top-level ports of the harness with no budget check. The harness times
+mission mode alone, with its registers beside the pins, so neither the shift
+mode nor the long wires of a real chip (such as those to a depth consumer
+across the die) are covered. No drop is analysed on its grid, and its
+routing is checked by the router alone, with no DRC deck run on it.
