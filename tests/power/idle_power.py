@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Standard-cell power of the workload's full-load and idle windows, and their ratio."""
+"""Standard-cell power of the workload's full-load and idle windows, their ratio, and
+the edges that the root clock gate passes while idle."""
 
 import argparse
 import os
@@ -58,6 +59,23 @@ def read_power(report):
     if missing or annotated is None:
         raise SystemExit(f"power: {report} lacks {', '.join(missing) or 'the annotation count'}")
     return groups, annotated, unmatched
+
+
+ROOT_GATE = "u_power_ctrl.u_root_gate.u_cell"
+
+
+def root_gate_edges(saif):
+    """Rising edges at the root gate's output in a pin activity file."""
+    inside = False
+    with open(saif) as text:
+        for line in text:
+            if line.startswith("(INSTANCE "):
+                inside = line.split()[1] == ROOT_GATE
+            elif inside:
+                found = re.match(r"\(GCLK \(T0 \d+\) \(T1 \d+\) \(TX \d+\) \(TC (\d+)\)\)", line)
+                if found:
+                    return int(found.group(1)) // 2
+    return None
 
 
 def main():
@@ -153,8 +171,16 @@ def main():
     for window, (cells, groups) in power.items():
         print(f"{window:8} {1e3 * groups['Sequential'][3]:12.3f} {1e3 * groups['Combinational'][3]:14.3f} "
               f"{1e3 * groups['Clock'][3]:10.3f} {1e3 * cells:10.3f} {1e3 * groups['Macro'][3]:10.3f}")
+    # The root clock gate stops the solver side while nothing is in flight, so
+    # it passes no edge in the idle window.
+    gate_edges = root_gate_edges(os.path.join(args.out, "idle.saif"))
+    if gate_edges is None:
+        print(f"power: no toggle count of {ROOT_GATE}/GCLK in the idle window's activity")
+        return 1
+    print(f"power: the root clock gate passed {gate_edges} edges in the idle window")
+
     ratio = 100.0 * power["idle"][0] / power["full"][0]
-    verdict = "PASS" if ratio <= args.limit_pct and not unmatched else "FAIL"
+    verdict = "PASS" if ratio <= args.limit_pct and not unmatched and gate_edges == 0 else "FAIL"
     if unmatched:
         print(f"power: {unmatched} warnings of parasitic nodes that the layout lacks (the analysis stops printing at 1000), "
               "so the parasitics of those nets are incomplete")
