@@ -12,3 +12,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_mm2,note
 010-mutants,186e47a,bench and mutants,,,,,,,,sign-off bench 16 of 16 and mutants 28 of 30 (all) and 19 of 20 (control); coverage 100% lines and 99.8% branches
 011-clean-signoff,3be1414,signoff,0.147,0.00,0.053,12,0,226293,4.745,make signoff from a clean checkout with the release bars: SIGNOFF PASS with 31 checks and every own check passing; figures equal to run 008
 012-smaller-outline,43c0489,sign-off slack electrical and power,0.364,0.00,0.050,9,0,224186,4.741,outline at 68% of the core (die 6.764 mm2); power 205.4 mW; the attempts at the global route and their figures are in the record
+013-record,3d23cc8,signoff with record,0.364,0.00,0.050,9,0,224186,4.741,make signoff with --record: 29 checks passed and rtl failed on the naming of the crossing buffer words (passes with the retimed entry of b763f69); every own check passed; runs/signoff.csv renewed
