@@ -313,8 +313,9 @@ SRAM clock lead
 ===============
 
 The SRAM read paths are still the worst setup paths. The clock lead of 0.5 ns
-was kept, and the branches reach it at the smaller outline with fewer stages
-(56 branch cells against 78). The extra stages that delay a branch at the
+was kept, and the branches reach it at the smaller outline with fewer
+size-16 stages (43 of the committed layout's 71 branch cells, against 78 of
+size 16 in release 1.0). The extra stages that delay a branch at the
 SRAM's end now use ``sg13g2_buf_2`` in place of ``sg13g2_buf_16``
 (``SRAM_CLOCK_DELAY_CELL``), since each drives only the next one, which saved
 0.6 mW. Stages of ``sg13g2_buf_8`` along the whole branch saved 2 mW but left
