@@ -312,7 +312,9 @@ in the flow. The repair settings stay.
 SRAM clock lead
 ===============
 
-The SRAM read paths are still the worst setup paths. The clock lead of 0.5 ns
+The worst setup paths of release 1.0 were SRAM reads into their registers.
+Those of the committed layout run from the sample file's depth registers to
+the lanes' operands (+0.364 ns at sign-off, run 013). The clock lead of 0.5 ns
 was kept, and the branches reach it at the smaller outline with fewer
 size-16 stages (43 of the committed layout's 71 branch cells, against 78 of
 size 16 in release 1.0). The extra stages that delay a branch at the
