@@ -8,8 +8,10 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_mm2,note
 007-first-signoff,16d1324,signoff,0.180,0.00,0.037,,0,,,whole sign-off: functional timing met; shift-mode reset paths and the clock branch naming fault open
 008-second-signoff,b26a654,signoff without DRC,0.147,0.00,0.053,12,0,226293,4.745,sign-off of 25 checks on the rebuilt layout: timing met in both modes at every corner; overflow counts gcell edges one track over the adjusted capacity; cells placed without fill
 008-second-signoff,9300674,signoff,0.147,0.00,0.053,,0,,,whole sign-off at four cores on the layout of b26a654: SIGNOFF PASS with 29 checks passed
-009-lane-placement,a52c593,global route,0.40,0.00,0.10,12,not routed,,,free placement of the committed flow; the plan's lane rows in three attempts ended with 38,949 tracks on 17,858 edges and more over the adjusted capacity (see the record)
+009-lane-placement,a52c593,global route,0.40,0.00,0.10,12,not routed,,,"free placement of the committed flow; the plan's lane rows in three attempts ended with 38,949 tracks on 17,858 edges and more over the adjusted capacity (see the record)"
 010-mutants,186e47a,bench and mutants,,,,,,,,sign-off bench 16 of 16 and mutants 28 of 30 (all) and 19 of 20 (control); coverage 100% lines and 99.8% branches
 011-clean-signoff,3be1414,signoff,0.147,0.00,0.053,12,0,226293,4.745,make signoff from a clean checkout with the release bars: SIGNOFF PASS with 31 checks and every own check passing; figures equal to run 008
 012-smaller-outline,43c0489,sign-off slack electrical and power,0.364,0.00,0.050,9,0,224186,4.741,outline at 68% of the core (die 6.764 mm2); power 205.4 mW; the attempts at the global route and their figures are in the record
 013-record,3d23cc8,signoff with record,0.364,0.00,0.050,9,0,224186,4.741,make signoff with --record: 29 checks passed and rtl failed on the naming of the crossing buffer words (passes with the retimed entry of b763f69); every own check passed; runs/signoff.csv renewed
+014-idle-mutants,8998fc1,proofs and idle power of mutants,,,,,,,,mutants 21 and 25: root gate enable proofs pass at depth 8 and idle edges by k-induction (572 s); mutant 21 proved to change no output given the reset length and 25 argued for its first four edges after a reset; idle power check catches both on the 1.1 layout (ratio 9.32% and 1550 root gate edges while idle)
+015-release-1.1,afbaeb0,signoff with release bars,0.364,0.00,0.050,9,0,224186,4.741,make signoff from a clean clone of afbaeb0 with the release bars: SIGNOFF PASS with 31 checks (rtl 7 of 7 with the retimed entry; record 20 of 20 against run 013) and every own check passing; figures equal to run 013
