@@ -25,6 +25,10 @@ export CORNERS = slow fast
 # route stays within what detailed routing can fill.
 export DIE_AREA = 0 0 3178.56 2128.14
 export CORE_AREA = 10.08 11.34 3168.48 2116.80
+# The stock tie repair gives each tied pin a cell of its own, over 23,000 for
+# the reset pins of the registers without reset. flow/ties.tcl gives each
+# eight of them one tie cell after the first global placement instead, which
+# the timing-driven placement would otherwise buffer.
 export SKIP_REPAIR_TIE_FANOUT = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
@@ -41,12 +45,21 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/post_place_skip_io.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.70
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# Spare cells, placed after global placement. Gates of twice the smallest
+# drive, because a change's gates lie in several groups and drive wires of
+# some hundred micrometres between them.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+export SPARE_GRID = 20 14
+export SPARE_CELLS = nand2 sg13g2_nand2_2 nor2 sg13g2_nor2_2 and2 sg13g2_and2_2 or2 sg13g2_or2_2 xor2 sg13g2_xor2_1 \
+	inv0 sg13g2_inv_2 inv1 sg13g2_inv_2 mux2 sg13g2_mux2_2 buffer_small sg13g2_buf_2 buffer_big sg13g2_buf_8 \
+	flop sg13g2_sdfrbpq_1
 
 # The centre, where the sample file, the window and the depth store meet,
 # gets three sites of room beside each of their cells. The placer raises the

@@ -137,12 +137,16 @@ set target [expr {[leaf_mean] - $lead}]
 puts [format "cts: register leaves at %.3f ns on average, SRAM clock pins aimed at %.3f ns" [expr {$target + $lead}] $target]
 
 # The tap is the latest tree point from which a chain still reaches the SRAM
-# early enough, below a given arrival, or else the earliest point.
+# early enough, below a given arrival, or else the earliest point. A point
+# whose net already drives the library's fan-out limit of eight is passed by.
 proc choose_tap {points pin_location target stage_delay below} {
     set best ""
     set best_arrival -1.0
     set earliest ""
     foreach point $points {
+        if {[llength [[$point getNet] getITerms]] > 8} {
+            continue
+        }
         set at [arrival $point]
         if {$earliest eq "" || $at < [arrival $earliest]} {
             set earliest $point
