@@ -7,6 +7,23 @@ RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/dup/base
 STAMPS := $(DUP_BUILD)/stamps
 RTL := rtl/dup_pkg.sv $(filter-out rtl/dup_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# The released layout, which the views, the checks and sign-off read: the
+# change made on the base in metal alone (eco), or the base itself (base).
+VARIANT ?= eco
+ifeq ($(VARIANT),base)
+LAYOUT_BUILD = $(DUP_BUILD)
+LAYOUT_RESULTS = $(RESULTS)
+LAYOUT_STAGE = 5_route
+LAYOUT_ROUTED = $(DUP_BUILD)/route.def
+SIGNOFF_CONFIG = signoff/dup.toml
+else
+LAYOUT_BUILD = $(DUP_BUILD)/eco
+LAYOUT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dup/eco
+LAYOUT_STAGE = 6_final
+LAYOUT_ROUTED = $(LAYOUT_BUILD)/final.def
+SIGNOFF_CONFIG = signoff/dup_eco.toml
+endif
+
 include tools/flow.mk
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -18,7 +35,7 @@ SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C
 LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
 
-.PHONY: all synth unit-counts floorplan place cts grt route final gds timing check-floorplan early \
+.PHONY: all synth unit-counts floorplan place cts grt route final gds layout-gds timing check-floorplan early \
 	flow-checks clock-report ci-flow equivalence so-timing picture unit-picture clean FORCE
 
 all: gds
@@ -55,7 +72,7 @@ $(DUP_BUILD)/floorplan.def: $(STAMPS)/floorplan
 
 # placement, scan stitching, pins and setup repair
 INPUTS_place = $(DUP_BUILD)/floorplan.def flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/place_repair.tcl \
-	flow/hotspot.tcl flow/units.tcl
+	flow/hotspot.tcl flow/units.tcl flow/post_place_skip_io.tcl flow/ties.tcl flow/spares.tcl
 place: $(DUP_BUILD)/place.def
 $(DUP_BUILD)/place.def: $(STAMPS)/place
 	$(FLOW) do-place
@@ -94,6 +111,9 @@ $(DUP_BUILD)/final.def: $(STAMPS)/final
 $(foreach stage,synth floorplan place cts grt route final,$(eval $(STAMPS)/$(stage): $$(INPUTS_$(stage))))
 
 gds: $(DUP_BUILD)/dup.gds
+
+# the GDS of the released layout
+layout-gds: $(LAYOUT_BUILD)/dup.gds
 $(DUP_BUILD)/dup.gds: $(DUP_BUILD)/final.def
 	$(FLOW) do-gds
 	python3 scripts/check_top_metal.py $(RESULTS)/6_final.gds
@@ -115,19 +135,20 @@ check-floorplan: $(DUP_BUILD)/place.def
 	python3 scripts/check_floorplan.py --floorplan $(DUP_BUILD)/floorplan.def --placed $(DUP_BUILD)/place.def \
 		--config flow/config.mk $(addprefix --lef ,$(LEFS))
 
-clock-report: $(DUP_BUILD)/route.def
+clock-report: $(LAYOUT_ROUTED)
 	status=0; for corner in slow fast; do \
-		$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl REPORT_STAGE=5_route CORNERS=$$corner \
+		$(FLOW) run FLOW_VARIANT=$(VARIANT) RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl REPORT_STAGE=$(LAYOUT_STAGE) CORNERS=$$corner \
 			RUN_LOG_NAME_STEM=clock_tree_$$corner > $(DUP_BUILD)/clock_tree_$$corner.log || status=1; \
 		grep -E "^(clock|  |FAIL)" $(DUP_BUILD)/clock_tree_$$corner.log; \
 	done; exit $$status
 
-flow-checks: $(DUP_BUILD)/route.def
+flow-checks: $(LAYOUT_ROUTED)
 	status=0; \
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_route.tcl CHECK_STAGE=5_route PENDING=$(CURDIR)/signoff/pending \
+	$(FLOW) run FLOW_VARIANT=$(VARIANT) RUN_SCRIPT=$(CURDIR)/scripts/check_route.tcl CHECK_STAGE=$(LAYOUT_STAGE) \
+		PENDING=$(CURDIR)/signoff/pending \
 		RUN_LOG_NAME_STEM=check_route > $(DUP_BUILD)/check_route.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|open|  |utilisation|antenna|setup|hold|flow checks|Error)" $(DUP_BUILD)/check_route.log; \
-	python3 scripts/check_top_metal.py $(DUP_BUILD)/route.def || status=1; \
+	python3 scripts/check_top_metal.py $(LAYOUT_ROUTED) || status=1; \
 	exit $$status
 
 early: $(DUP_BUILD)/place.def
@@ -144,11 +165,11 @@ ci-flow:
 include tools/equivalence.mk
 
 # timing sign-off of the routed design
-so-timing: $(DUP_BUILD)/final.def
-	signoff run signoff/dup.toml --only slack,electrical,clocks,constrained,sdc,exceptions -j 8 --out build/flow/so-timing
+so-timing: $(LAYOUT_BUILD)/final.def
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks,constrained,sdc,exceptions -j 8 --out build/flow/so-timing
 
-picture: $(DUP_BUILD)/final.def
-	QT_QPA_PLATFORM=offscreen DEF_IN=$(DUP_BUILD)/final.def IMAGE_OUT=$(DUP_BUILD)/final.png openroad -exit -no_splash flow/picture.tcl
+picture: $(LAYOUT_BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(LAYOUT_BUILD)/final.def IMAGE_OUT=$(LAYOUT_BUILD)/final.png openroad -exit -no_splash flow/picture.tcl
 
 # cells by unit with the SRAMs and pin sides, and the congestion of the global route
 unit-picture: $(DUP_BUILD)/grt.def flow/unit_map.tcl flow/units.tcl scripts/floorplan_picture.py
@@ -164,3 +185,5 @@ clean:
 -include test.mk
 -include handoff.mk
 -include harness.mk
+-include eco.mk
+-include eco_layout.mk

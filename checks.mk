@@ -5,10 +5,14 @@ CHECKS_BUILD ?= $(CURDIR)/build/checks
 # The latest layout of the flow, the placed one until a routed one exists,
 # chosen once so that a flow run during the checks cannot change the choice.
 ifndef CHECK_DEF
+ifeq ($(VARIANT),base)
 CHECK_DEF := $(lastword $(DUP_BUILD)/place.def $(wildcard $(DUP_BUILD)/cts.def $(DUP_BUILD)/route.def $(DUP_BUILD)/final.def))
+else
+CHECK_DEF := $(LAYOUT_BUILD)/final.def
+endif
 endif
 ifndef CHECK_SPEF
-CHECK_SPEF := $(if $(filter %/final.def,$(CHECK_DEF)),$(wildcard $(RESULTS)/6_final.spef))
+CHECK_SPEF := $(if $(filter %/final.def,$(CHECK_DEF)),$(wildcard $(LAYOUT_RESULTS)/6_final.spef))
 endif
 CHECK_NETLIST ?= $(CHECKS_BUILD)/netlist.v
 
@@ -69,7 +73,7 @@ ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_BUILD = $(CHECKS_BUILD)/antenna
 
 .PHONY: antenna-strict
-antenna-strict: $(DUP_BUILD)/dup.gds
+antenna-strict: $(LAYOUT_BUILD)/dup.gds
 	mkdir -p $(ANTENNA_BUILD)
 	cp $< $(ANTENNA_BUILD)/dup.gds
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
@@ -86,8 +90,8 @@ antenna-strict: $(DUP_BUILD)/dup.gds
 # sign-off assumes. The straps are added to the database in memory. The
 # activity is the full-load window that make idle-power records, which must
 # come from the same layout.
-IR_DB ?= $(RESULTS)/6_final.odb
-IR_SPEF ?= $(RESULTS)/6_final.spef
+IR_DB ?= $(LAYOUT_RESULTS)/6_final.odb
+IR_SPEF ?= $(LAYOUT_RESULTS)/6_final.spef
 IR_SAIF ?= $(CHECKS_BUILD)/power/full.saif
 IR_STRAP_PITCH ?= 500
 IR_STRAP_WIDTH ?= 30

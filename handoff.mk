@@ -2,7 +2,7 @@ include tools/views.mk
 
 VIEWS := $(DUP_BUILD)/views
 VIEW_WORK := $(DUP_BUILD)/views_work
-VIEW_DATABASE = $(RESULTS)/6_final.odb
+VIEW_DATABASE = $(LAYOUT_RESULTS)/6_final.odb
 VIEW_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 VIEW_MODES = func shift
 VIEW_FILES = $(addprefix $(VIEWS)/,dup.gds dup.lef dup.v $(foreach corner,$(VIEW_CORNERS),dup_$(corner).lib dup_$(corner).spef) \
@@ -23,7 +23,7 @@ VIEW_SESSION = run() { log=$$1; shift; "$$@" > $$log 2>&1 || { tail -20 $$log; e
 # the files alone, for make signoff, which must have them before its comparison
 view-files: $(VIEW_FILES)
 
-$(VIEWS)/dup.gds: $(DUP_BUILD)/dup.gds
+$(VIEWS)/dup.gds: $(LAYOUT_BUILD)/dup.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -31,7 +31,7 @@ $(VIEWS)/dup.gds: $(DUP_BUILD)/dup.gds
 # names the writing tool's build gives way to a note on how they are made.
 VIEW_NOTE = written by make views from the final layout, do not edit
 
-$(VIEWS)/dup.lef $(VIEWS)/dup.v &: $(DUP_BUILD)/final.def flow/views/abstract.tcl
+$(VIEWS)/dup.lef $(VIEWS)/dup.v &: $(LAYOUT_BUILD)/final.def flow/views/abstract.tcl
 	mkdir -p $(VIEWS) $(VIEW_WORK)
 	@$(VIEW_SESSION) $(VIEW_WORK)/abstract.log env VIEW_DATABASE=$(VIEW_DATABASE) VIEW_LEF=$(VIEW_WORK)/dup.lef \
 		VIEW_NETLIST=$(VIEWS)/dup.v $(VIEW_LAYOUT) flow/views/abstract.tcl
@@ -41,9 +41,9 @@ $(VIEWS)/dup.lef $(VIEWS)/dup.v &: $(DUP_BUILD)/final.def flow/views/abstract.tc
 # every corner gets the flow's own extraction. The kit's other rule sets were
 # not taken, because its nominal and max rules read 2.6 and 2.8 times the
 # total capacitance of the pattern rules on this layout.
-$(VIEWS)/dup_%.spef: $(DUP_BUILD)/final.def
+$(VIEWS)/dup_%.spef: $(LAYOUT_BUILD)/final.def
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.spef $@
+	cp $(LAYOUT_RESULTS)/6_final.spef $@
 
 # Each mode's constraints with the sourced files and the port reference pins
 # resolved, written against the slow corner.
@@ -176,6 +176,7 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory
 # --release for the release bars, --record to renew runs/signoff.csv
 SIGNOFF_FLAGS =
 SIGNOFF_LOG = $(DUP_BUILD)/signoff.log
+SIGNOFF_RTL_DIR = $(if $(filter base,$(VARIANT)),rtl,$(ECO_SRC)/rtl)
 
 signoff:
 	@rm -f $(STAMPS)/* $(SIGNOFF_LOG)
@@ -187,19 +188,25 @@ signoff:
 		elif "$$@"; then summary+=("PASS  $$name"); \
 		else summary+=("FAIL  $$name"); failed=1; fi; \
 	}; \
-	verdict() { signoff run signoff/dup.toml -j 4 $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG); tail -1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS'; }; \
-	step gds $(SIGNOFF_MAKE) gds; \
+	verdict() { signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG); tail -1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS'; }; \
+	step gds $(SIGNOFF_MAKE) layout-gds; \
 	[ "$${summary[0]}" = "PASS  gds" ] || layout=no; \
 	step view-files $(SIGNOFF_MAKE) view-files; \
 	step sign-off verdict; \
 	for check in scan-shift idle-power ir-chip-feed flow-checks clock-report check-floorplan antenna-strict; do step $$check $(SIGNOFF_MAKE) $$check; done; \
-	step xcheck $(SIGNOFF_MAKE) -f tools/xcheck.mk xcheck; \
+	step xcheck $(SIGNOFF_MAKE) -f tools/xcheck.mk xcheck XCHECK_RTL_DIR=$(SIGNOFF_RTL_DIR); \
 	step latency python3 tests/latency/latency.py; \
 	step equivalence $(SIGNOFF_MAKE) equivalence; \
 	step views $(SIGNOFF_MAKE) views; \
 	step views-selftest $(SIGNOFF_MAKE) views-selftest; \
 	step harness $(SIGNOFF_MAKE) harness; \
 	step harness-selftest $(SIGNOFF_MAKE) harness-selftest; \
+	if [ $(VARIANT) != base ]; then \
+		step floor-rtl $(SIGNOFF_MAKE) eco-bench; \
+		step floor-base-rtl $(SIGNOFF_MAKE) eco-bench-base; \
+		step floor-units $(SIGNOFF_MAKE) eco-units; \
+		step floor-netlist $(SIGNOFF_MAKE) eco-bench-netlist; \
+	fi; \
 	[ -s $(SIGNOFF_LOG) ] && echo "signoff: $$(tail -1 $(SIGNOFF_LOG))"; \
 	printf '  %s\n' "$${summary[@]}"; \
 	exit $$failed

@@ -1,8 +1,3 @@
-[files]
-synth = "build/dup/synth.v"
-def = "build/dup/final.def"
-gds = "build/dup/dup.gds"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

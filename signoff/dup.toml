@@ -1,18 +1,10 @@
 include = ["signoff/dup.limits.toml", "signoff/dup.layout.toml"]
 design = "design.json"
 
-# hand-off views, committed from the signed-off layout by make views-commit
-[[rebuilt]]
-committed = "views/dup.lef"
-built = "build/dup/views/dup.lef"
-
-[[rebuilt]]
-committed = "views/dup_slow_1p08V_125C.lib"
-built = "build/dup/views/dup_slow_1p08V_125C.lib"
-
-[[rebuilt]]
-committed = "views/dup_fast_1p32V_m40C.lib"
-built = "build/dup/views/dup_fast_1p32V_m40C.lib"
+[files]
+synth = "build/dup/synth.v"
+def = "build/dup/final.def"
+gds = "build/dup/dup.gds"
 
 # crossing buffer words
 [[retimed]]
