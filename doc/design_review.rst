@@ -4,9 +4,11 @@ Design review
 
 The plan was reviewed before any design work by reading it against the
 requirements, working concrete cases through it. A second review of the plan
-added five cases (R2-1 to R2-5). Each finding below held for the plan as
-written. The fix is now part of the specification, and the last column names
-the test or run that covers it.
+added five cases (R2-1 to R2-5), and the review of the plan of release 1.2
+(spare cells, and the confidence floor as a change in metal alone) added
+DR-14 to DR-17. Each finding below held for the plan as written. The fix is
+now part of the specification, and the last column names the test or run that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +139,44 @@ the test or run that covers it.
      - medium
      - Those cycles are taken only between half-sweeps.
      - update latency check with the next tile loading
+   * - DR-14
+     - The core side of release 1.1 reads only bits 25:24 of a configuration
+       entry, so the base netlist keeps no buffer flip-flop for bit 26.
+       Decoded from the register bits after the crossing, the beat
+       0x84000020 reached the loader as register 0 and set lambda, and the
+       patched RTL kept 16 flip-flops that the base lacks.
+     - high
+     - Register 4 crosses as the unused ToF entry kind 7, whose three kind
+       bits are all stored and read, and the loader writes F on kind 7. Every
+       net that the change needs is found in the routed base netlist before
+       the patch is fixed.
+     - sign-off equivalence of the ECO layout (``signoff/dup_eco.toml``)
+       against the patched RTL resynthesised; floor run ``floor_order``
+       (register 0 and register 4 beats interleaved)
+   * - DR-15
+     - Spare scan flip-flops with tied inputs and no chain fail the chain
+       check, and leaving them out of the chains breaks full scan.
+     - medium
+     - The spare flip-flops sit in the ``core_clk`` chains on a branch behind
+       a clock gate that only ``scan_en`` opens. The ECO moves the floor
+       register's flip-flops onto the loader's gated clock by metal, and
+       every functional flip-flop stays in a chain of its domain of at most
+       500.
+     - scan shift simulation and chain check on the ECO layout; idle power
+       check on the base
+   * - DR-16
+     - With F = 0 a stream that writes register 4 still differs from release
+       1.1, because the beat counted one ToF error there (two with ``tlast``)
+       and counts none now (one with ``tlast``).
+     - low
+     - Only streams that never name register 4 are said to behave as in
+       release 1.1, and the interface description states the changed count.
+     - floor run ``floor_status`` (status word with F = 0 written with and
+       without ``tlast``)
+   * - DR-17
+     - With the specification change kept in the ECO patch, the delivered
+       interface description would describe release 1.1.
+     - medium
+     - Only the RTL, model and test changes are a patch. The specification,
+       interface description and integration notes describe release 1.2.
+     - review of the release's documents

@@ -7,11 +7,15 @@ SoC between the pixel DMA and the 3D measurement pipeline. Its stream ports
 run on ``fab_clk`` and its solver on ``core_clk``. The two clocks are
 asynchronous, and both must run whenever the block is used or reset.
 
-These notes describe release 1.1. Its layout is the one that the committed
-flow builds at 43c0489, and the abstract and timing models committed at
-3d23cc8 were written from that layout. The RTL changed once for release 1.1,
-at 0501fba, for power, and no port behaves differently. Each table names the
-run, commit or command behind its figures.
+These notes describe release 1.2. It keeps the outline, pins and supply
+straps of release 1.1, adds spare cells to the base layers and makes one
+functional change, the confidence floor (register 4), in metal and via layers
+alone (section Spare cells and late changes). The layout of release 1.1 is
+the one that the flow builds at 43c0489, and the abstract and timing models
+committed at 3d23cc8 were written from that layout. The RTL changed once for
+release 1.1, at 0501fba, for power, and no port behaves differently. Each
+table names the run, commit or command behind its figures, and a table that
+names 43c0489, 3d23cc8 or a run up to 015 gives figures of release 1.1.
 
 Outline
 =======
@@ -308,6 +312,17 @@ restores the defaults.
    * - 3
      - fine sweeps
      - 12
+   * - 4
+     - confidence floor
+     - 0
+
+Register 4 lets the DMA drop weak ToF returns without rewriting samples. A
+sample whose confidence is below the floor is solved as a missing sample. The
+floor acts from the next sample accepted, also inside a packet, whereas
+registers 0 to 3 take effect for a whole tile at the end of its ToF packet.
+A stream that never writes register 4 behaves as in release 1.1, and release
+1.1 counted a register 4 beat as a ToF error (:doc:`interface`, section ToF
+stream).
 
 A 1280 x 960 frame is 690 tiles, so 30 frames/s leaves 48.3 us a tile. With
 the default sweeps the block takes 4,655 ``core_clk`` cycles (30.0 us) a tile
@@ -570,3 +585,143 @@ mission mode alone, with its registers beside the pins, so neither the shift
 mode nor the long wires of a real chip (such as those to a depth consumer
 across the die) are covered. No drop is analysed on its grid, and its
 routing is checked by the router alone, with no DRC deck run on it.
+
+Spare cells and late changes
+============================
+
+Spare cells
+-----------
+
+The base layers of release 1.2 carry spare cells, so that a later change of
+the logic can be made in metal and via layers alone. They stand in a grid of
+20 x 14 groups over the core (``SPARE_GRID`` in the flow's settings), 157.92
+um apart in x and 150.39 um in y, so that every point of the core lies within
+79 um in x and 76 um in y of a group's nominal point. They are placed after
+global placement. A group whose point falls on an SRAM or its halo moves to
+the nearest free point. Every group holds the cells below (``SPARE_CELLS``).
+
+.. list-table:: Spare cells (flow settings)
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - a group
+     - in 280 groups
+   * - NAND2, NOR2, AND2, OR2, XOR2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``,
+       ``sg13g2_or2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - 1,400
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 2
+     - 560
+   * - MUX2
+     - ``sg13g2_mux2_1``
+     - 1
+     - 280
+   * - buffer
+     - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 1 each
+     - 560
+   * - scan flip-flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 280
+   * - tie cells
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 and 2
+     - 840
+
+Every input of a spare is tied through a tie cell of its own group, at most
+eight pins a cell, and every logic output is left open. The flip-flop's reset
+and data input go to the tie-high cell, so its reset is never asserted. The
+spare gates, the tie cells and the tie nets are marked don't-touch, so that
+repair and filling keep them.
+
+The spare flip-flops are clocked from a branch of ``core_clk`` of their own,
+behind one clock gate whose enable and test enable are both ``scan_en``. The
+branch therefore runs only in scan shift, and the spare flip-flops toggle in
+no functional mode and in no capture cycle. Each one is stitched into the
+``core_clk`` chain of the nearest chain flip-flop, right after it, in a chain
+that stays within 500. Test pattern generation must treat the spare
+flip-flops as cells that shift but never capture.
+
+The reset pins of registers without reset are tied high, because every
+flip-flop of the kit has one. Release 1.1 drove them from one tie net that
+repair buffered across the die. In release 1.2 each eight such pins, taken in
+order along a space-filling curve over the core, share a local tie cell at
+their centre (``flow/ties.tcl``).
+
+.. list-table:: Base layers of release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run 015)
+     - release 1.2 base layers
+   * - placed cells
+     - 224,186
+     - (figure from run NNN)
+   * - longest ``core_clk`` chain
+     - 442
+     - (figure from run NNN)
+   * - idle power ratio
+     - 2.02%
+     - (figure from run NNN)
+   * - global route, edges one track over
+     - 9
+     - (figure from run NNN)
+
+Late changes
+------------
+
+A later change leaves ``rtl/`` and the base flow as they are, so that make
+rebuilds the base database. The RTL, reference model and test changes are
+patches in ``eco/`` that make applies to a copy of the sources. The new logic
+is written as a small module of its own (``eco/floor_delta.sv`` for the
+confidence floor) and synthesised from the spare kinds alone.
+
+``eco/plan_floor.py`` reads the connections of the base's routed database and
+finds by random simulation the base nets whose function the change needs. It
+maps each gate of the change onto the nearest free spare, checks by
+simulation that every register and macro input of the edited netlist follows
+the patched design and that no other one changes, and writes the edits as a
+script for the layout stage.
+
+The layout stage ``eco/floor.tcl`` runs on a copy of the base's routed
+database. It makes the planned connections, removes the wires of every
+touched net and routes only those nets again, then checks antennas. No cell
+is added, removed or moved.
+
+The change has its own sign-off configuration, ``signoff/dup_eco.toml``, with
+the limits of the base. Its ``[frozen]`` table compares the base layers,
+ports, pins and outline of the changed layout with the base's final layout,
+and its goals hold the cells added, removed and moved at 0 and the rerouted
+nets at 400 at most. Its equivalence check takes the patched RTL, synthesised
+in full, as the reference. The floor runs of the testbench (``floor_levels``,
+``floor_order``, ``floor_status``, ``floor_reset_core`` and
+``floor_reset_min``) run on the patched RTL (``make eco-bench``), must each
+fail on the base RTL (``make eco-bench-base``), and run again on the routed
+netlist of the change (``make eco-bench-netlist``).
+
+For the confidence floor, a register 4 beat crosses to the core side as ToF
+entry kind 7 with its data, since the base stores and reads all three kind
+bits of an entry. The loader holds F in eight spare flip-flops near it. Their
+clock pins are reconnected to a leaf of the loader's gated clock branch,
+driven by a spare buffer, and their reset pins to the loader's reset. They
+stay in the ``core_clk`` chains where the base put them. Each of their shift
+inputs passes a spare buffer for hold, because the new leaf is clocked later
+than the chain flip-flops before them. The comparison c < F is a tree of
+multiplexers, whose result joins the select that zeroes a padded sample.
+
+.. list-table:: The confidence floor in metal
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - spare cells used
+     - (figure from run NNN)
+   * - nets routed again
+     - (figure from run NNN)
+   * - setup slack, slow corner / hold slack, fast corner
+     - (figure from run NNN)

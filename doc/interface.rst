@@ -151,9 +151,10 @@ in raster order of the coarse grid (sample 16j + i at coarse pixel (i, j)).
 The ToF packet of a tile opens at its header and ends at its 160th sample or at
 a beat with ``tlast``, whichever comes first.
 
-- A configuration beat takes effect when it is accepted, also inside an open
-  packet (see the configuration registers in :doc:`spec`). A beat that names a
-  register other than 0 to 3 is discarded and counted as a ToF error.
+- A configuration beat names register 0 to 4. It takes effect when it is
+  accepted, also inside an open packet, and counts no error (see the
+  configuration registers in :doc:`spec`). A beat that names register 5 to 15
+  is discarded and counted as one ToF error.
 - A packet that ends by ``tlast`` before its 160th sample is short. The missing
   samples get c = 0 and z = 0, and one ToF error is counted.
 - A header that arrives while a packet is open ends that packet as short, and
@@ -165,8 +166,19 @@ a beat with ``tlast``, whichever comes first.
 - ``tlast`` ends an open packet on any beat, also on a header (which then
   opens and closes a packet with no samples), a configuration beat, a reserved
   beat or a beat with an unknown register. A configuration beat with ``tlast``
-  applies to the tile that it closes. A reserved or unknown beat with
-  ``tlast`` counts its own error as well as the short packet.
+  is applied and then closes the packet. A value of registers 0 to 3 applies
+  to the tile that it closes, and a confidence floor (register 4) applies from
+  the next sample accepted, which belongs to a later packet. A reserved or
+  unknown beat with ``tlast`` counts its own error as well as the short
+  packet.
+
+Release 1.1 knew registers 0 to 3 only. It discarded a register 4 beat and
+counted one ToF error for it, or two with ``tlast`` inside an open packet (its
+own and the short packet). Release 1.2 counts no error of the beat's own, so
+the short packet alone is counted with ``tlast``. The floor is 0 after either
+reset, so a stream that never names register 4 sees exactly the behaviour of
+release 1.1. A stream that writes register 4 with F = 0 differs from release
+1.1 only in the ToF error count of the status word.
 
 Tile pairing
 ============

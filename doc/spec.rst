@@ -237,8 +237,9 @@ Configuration
 
 Configuration arrives in-band on the ToF stream (:doc:`interface`). It takes
 effect in stream order and persists until it is changed, also when the tile
-that carried it is discarded. A tile is solved with the configuration in effect
-when its ToF packet ends.
+that carried it is discarded. A tile is solved with the values of registers 0
+to 3 in effect when its ToF packet ends. Register 4 acts on each sample as it
+is accepted (section Confidence floor).
 
 .. list-table::
    :header-rows: 1
@@ -263,6 +264,27 @@ when its ToF packet ends.
      - fine sweeps S_f, bits 5:0
      - 1 to 63 (0 is read as 1)
      - 12
+   * - 4
+     - confidence floor F, bits 7:0 (15:8 ignored)
+     - 0 to 255
+     - 0
+
+Confidence floor
+----------------
+
+A sample whose confidence c is below the floor F in effect when the sample is
+accepted is taken as a missing sample. It enters the tile with c = 0 and
+z = 0, as a sample padded after a short packet does, so the coarse level also
+starts from 0 at its pixel. Such a sample counts no error and is still one of
+the 160 samples of its packet. With F = 0 no sample is dropped.
+
+F acts on each sample as it is accepted, in stream order. A register 4 beat
+inside a packet therefore applies to the samples after it and not to those
+before it, while a value of registers 0 to 3 written at the same place applies
+to the whole tile.
+
+F returns to 0 on either reset. Like the other registers, a register 4 beat
+among the discarded rest of a packet that a core reset cut is not applied.
 
 Memories
 ========
@@ -407,6 +429,14 @@ outline of release 1.1 fills 68% of its core: a core of 3,158.40 x 2,105.46 um
 and a die of 3,178.56 x 2,128.14 um (6,764,421 um2). Run 012 gives the reason
 for 68%. The macro arrangement of the architecture is kept, with the gap
 between the two edge banks of a side widened to 120 um for its pins.
+
+Release 1.2 adds the confidence floor (register 4), because a sample of low
+confidence still pulls the solution with its weight c, however small. The
+RTL in ``rtl/`` stays that of release 1.1, so that the base layers can be
+rebuilt. The change is a patch that is applied to a copy of the sources, and
+it reaches the layout in metal and via layers alone, from spare cells that
+the base layers of release 1.2 carry within the outline of release 1.1 (see
+:doc:`integration`, section Spare cells and late changes).
 
 Size
 ====

@@ -137,8 +137,14 @@ into the guide or ToF buffer. An entry is a 3-bit kind and 32 bits of data.
    * - 6
      - ``ERROR``
      - one ToF error (reserved kind, unknown register, long packet, stray sample)
+   * - 7
+     - ``FLOOR``
+     - a configuration beat for register 4, the confidence floor in 7:0
 
-``HEADER`` and ``CONFIG`` entries carry the whole beat as it arrived.
+``HEADER``, ``CONFIG`` and ``FLOOR`` entries carry the whole beat as it
+arrived. Register 4 has a kind of its own because the buffer stores no bit
+above 25 of a configuration entry, so the register number of a ``CONFIG``
+entry is read from bits 25:24 alone.
 An open packet that ends by ``CLOSE_SHORT`` because of a new header is
 followed by the ``HEADER`` entry of that header. A header with ``tlast`` gives
 ``HEADER`` then ``CLOSE_SHORT``. A reserved beat or unknown register with
