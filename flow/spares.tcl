@@ -134,7 +134,7 @@ for {set row 0} {$row < $rows} {incr row} {
             set cell [expr {$first == 0 ? "sg13g2_tiehi" : "sg13g2_tielo"}]
             set pin [expr {$first == 0 ? "L_HI" : "L_LO"}]
             set tie [odb::dbInst_create $block [master_of $cell] "${group}_tie$tie_count"]
-            set net [odb::dbNet_create $block "${group}_tie$tie_count"]
+            set net [odb::dbNet_create $block "${group}_tie${tie_count}_net"]
             [$tie findITerm $pin] connect $net
             foreach iterm [lrange $pins $first [expr {$first + $fanout_limit - 1}]] {
                 $iterm connect $net

@@ -69,7 +69,8 @@ foreach entry $wide {
     for {set first 0} {$first < [llength $pins]} {incr first $fanout_limit} {
         set group [lrange $pins $first [expr {$first + $fanout_limit - 1}]]
         set name "${base}_tie$created"
-        set local [odb::dbNet_create $block $name]
+        # a net never takes its cell's name: a Verilog netlist has one name space
+        set local [odb::dbNet_create $block "${name}_net"]
         set cell [odb::dbInst_create $block $master $name]
         [$cell findITerm $output] connect $local
         set x_sum 0

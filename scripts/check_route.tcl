@@ -128,6 +128,18 @@ foreach net [$block getNets] {
 }
 verdict routed $unrouted "nets without wires"
 
+# a Verilog netlist has one name space for nets and cells
+set shared 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        if {$shared < 10} {
+            puts "  net and cell both named [$net getName]"
+        }
+        incr shared
+    }
+}
+verdict names $shared "nets named as a cell"
+
 # violations that the router left, from its own report
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 if {![file exists $report]} {
