@@ -36,7 +36,7 @@ LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
 
 .PHONY: all synth unit-counts floorplan place cts grt route final gds layout-gds timing check-floorplan early \
-	flow-checks clock-report ci-flow equivalence so-timing picture unit-picture clean FORCE
+	flow-checks clock-report ci-flow equivalence so-timing spare-map picture unit-picture clean FORCE
 
 all: gds
 
@@ -167,6 +167,15 @@ include tools/equivalence.mk
 # timing sign-off of the routed design
 so-timing: $(LAYOUT_BUILD)/final.def
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks,constrained,sdc,exceptions -j 8 --out build/flow/so-timing
+
+# spare cells by kind, their distance to the logic and a map of the groups;
+# for the change, the spares that it uses are drawn in red
+spare-map: $(LAYOUT_BUILD)/final.def scripts/spare_map.py
+	$(if $(filter base,$(VARIANT)),,awk '$$1 == "eco_connect" && $$2 ~ /^{spare_/ {gsub(/[{}]/, "", $$2); print $$2}' \
+		$(LAYOUT_BUILD)/plan.tcl | sort -u > $(LAYOUT_BUILD)/spares_used.txt)
+	python3 scripts/spare_map.py $(LAYOUT_BUILD)/final.def --out $(LAYOUT_BUILD)/spares.png \
+		$(foreach lef,$(filter-out %sg13g2_stdcell.lef,$(LEFS)),--lef $(lef)) \
+		$(if $(filter base,$(VARIANT)),,--used $(LAYOUT_BUILD)/spares_used.txt) | tee $(LAYOUT_BUILD)/spares.txt
 
 picture: $(LAYOUT_BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen DEF_IN=$(LAYOUT_BUILD)/final.def IMAGE_OUT=$(LAYOUT_BUILD)/final.png openroad -exit -no_splash flow/picture.tcl
