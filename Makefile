@@ -145,6 +145,7 @@ clock-report: $(LAYOUT_ROUTED)
 flow-checks: $(LAYOUT_ROUTED)
 	status=0; \
 	$(FLOW) run FLOW_VARIANT=$(VARIANT) RUN_SCRIPT=$(CURDIR)/scripts/check_route.tcl CHECK_STAGE=$(LAYOUT_STAGE) \
+		$(if $(filter base,$(VARIANT)),,ROUTER_REPORT=eco_route_drc.rpt) \
 		PENDING=$(CURDIR)/signoff/pending \
 		RUN_LOG_NAME_STEM=check_route > $(DUP_BUILD)/check_route.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|open|  |utilisation|antenna|setup|hold|flow checks|Error)" $(DUP_BUILD)/check_route.log; \

@@ -607,21 +607,25 @@ the nearest free point. Every group holds the cells below (``SPARE_CELLS``).
      - cell
      - a group
      - in 280 groups
-   * - NAND2, NOR2, AND2, OR2, XOR2
-     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``,
-       ``sg13g2_or2_1``, ``sg13g2_xor2_1``
+   * - NAND2, NOR2, AND2, OR2
+     - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_and2_2``,
+       ``sg13g2_or2_2``
      - 1 each
-     - 1,400
+     - 1,120
+   * - XOR2
+     - ``sg13g2_xor2_1`` (the kit's only XOR2)
+     - 1
+     - 280
    * - inverter
-     - ``sg13g2_inv_1``
+     - ``sg13g2_inv_2``
      - 2
      - 560
    * - MUX2
-     - ``sg13g2_mux2_1``
+     - ``sg13g2_mux2_2``
      - 1
      - 280
-   * - buffer
-     - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+   * - buffer, small and big
+     - ``sg13g2_buf_2``, ``sg13g2_buf_8``
      - 1 each
      - 560
    * - scan flip-flop with reset

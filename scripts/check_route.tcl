@@ -140,8 +140,13 @@ foreach net [$block getNets] {
 }
 verdict names $shared "nets named as a cell"
 
-# violations that the router left, from its own report
-set report $::env(REPORTS_DIR)/5_route_drc.rpt
+# violations that the router left, from its own report: the base's detailed
+# route, or the change's route of its touched nets
+if {[info exists ::env(ROUTER_REPORT)]} {
+    set report $::env(REPORTS_DIR)/$::env(ROUTER_REPORT)
+} else {
+    set report $::env(REPORTS_DIR)/5_route_drc.rpt
+}
 if {![file exists $report]} {
     verdict router_drc 1 "router reports missing ($report)"
 } else {

@@ -24,9 +24,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# the change's own nets, the spare buffers that delay the ToF loader's clock
+# and the hold buffers on the inputs that the later clock leaves short, each
+# with the tie net that it leaves
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 600
 
 # hand-off views, committed from the signed-off layout by make views-commit
 [[rebuilt]]
