@@ -687,21 +687,31 @@ confidence floor) and synthesised from the spare kinds alone.
 
 ``eco/plan_floor.py`` reads the connections of the base's routed database and
 finds by random simulation the base nets whose function the change needs. It
-maps each gate of the change onto the nearest free spare, checks by
-simulation that every register and macro input of the edited netlist follows
-the patched design and that no other one changes, and writes the edits as a
-script for the layout stage.
+maps each gate of the change onto a free spare, checks by simulation that
+every register and macro input of the edited netlist follows the patched
+design and that no other one changes, and writes the edits as a script for
+the layout stage. The gates on the change's critical path are placed first,
+by a delay estimate in which the wire that a cell drives counts by the cell's
+weakness (an XOR2 or a small base cell more than a buffer); a weak cell on
+that path hands its load to the big buffer of its own group, and buffers of
+long nets take the shortest way to their loads.
 
 The layout stage ``eco/floor.tcl`` runs on a copy of the base's routed
-database. It makes the planned connections, removes the wires of every
-touched net and routes only those nets again, then checks antennas. No cell
-is added, removed or moved.
+database. It makes the planned connections. Where the change lengthens a path
+into registers that launch only paths with ample slack, it clocks those
+registers later: the clock pin of their clock gate is moved behind a chain of
+spare buffers (useful skew, ``ECO_SKEW_GATES`` and ``ECO_SKEW_BUFFERS`` in
+``eco_layout.mk``). Every register or clock-gate input that the later clock
+leaves short of the hold margin at the fast corner then gets a spare buffer in
+front, in up to three rounds. The stage removes the wires of every touched
+net, routes only those nets again, and checks antennas. No cell is added,
+removed, resized or moved.
 
 The change has its own sign-off configuration, ``signoff/dup_eco.toml``, with
 the limits of the base. Its ``[frozen]`` table compares the base layers,
 ports, pins and outline of the changed layout with the base's final layout,
 and its goals hold the cells added, removed and moved at 0 and the rerouted
-nets at 400 at most. Its equivalence check takes the patched RTL, synthesised
+nets at 600 at most. Its equivalence check takes the patched RTL, synthesised
 in full, as the reference. The floor runs of the testbench (``floor_levels``,
 ``floor_order``, ``floor_status``, ``floor_reset_core`` and
 ``floor_reset_min``) run on the patched RTL (``make eco-bench``), must each
@@ -716,7 +726,11 @@ driven by a spare buffer, and their reset pins to the loader's reset. They
 stay in the ``core_clk`` chains where the base put them. Each of their shift
 inputs passes a spare buffer for hold, because the new leaf is clocked later
 than the chain flip-flops before them. The comparison c < F is a tree of
-multiplexers, whose result joins the select that zeroes a padded sample.
+multiplexers, whose result joins the select that zeroes a padded sample. The
+loader's sample and word registers, where that select ends, take their clock
+about 0.9 ns later (slow corner) through three spare buffers in front of each
+of their two clock gates; the registers that they feed have over 4 ns of
+slack.
 
 .. list-table:: The confidence floor in metal
    :header-rows: 1
