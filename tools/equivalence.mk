@@ -10,12 +10,14 @@ else
 EQCHECK_DIR = $(realpath $(CURDIR)/build)/dup/eco/equivalence
 EQCHECK_NETLIST = $(ECO_BUILD)/final.v
 EQCHECK_RTL = $(ECO_RTL)
-EQCHECK_STAGES = $(ECO_BUILD)/synth/stages
+# the base's synthesis stages: the change's netlist is the base's with the
+# change's gates, and its net names are the base's
+EQCHECK_STAGES = $(DUP_BUILD)/synth/stages
 endif
 EQCHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 
-equivalence: $(LAYOUT_ROUTED) $(if $(filter base,$(VARIANT)),,$(ECO_BUILD)/synth.v)
+equivalence: $(LAYOUT_ROUTED) $(if $(filter base,$(VARIANT)),,$(DUP_BUILD)/eco/synth.v)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	gatesyn ref --top dup $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
