@@ -53,8 +53,10 @@ scan-shift: checks-layout
 	echo "scan: shift simulation took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-# idle and full-load power from the workload on the netlist
-WORKLOAD_SIM = $(GATE_SIM) $(call GATE_SIM_LIBRARY,$(CELL_MODELS)) $(call GATE_SIM_TOP,power_tb) \
+# idle and full-load power from the workload on the netlist. The registers
+# start at random, as a chip powers up: the spare flip-flops are clocked only
+# in scan shift and would otherwise stay unknown through the whole window.
+WORKLOAD_SIM = $(GATE_SIM) $(call GATE_SIM_RANDOM_START,1) $(call GATE_SIM_LIBRARY,$(CELL_MODELS)) $(call GATE_SIM_TOP,power_tb) \
 	$(CHECK_NETLIST) tb/dup_tb.sv tests/power/power_tb.sv +test=workload
 POWER_ANALYSIS = openroad -exit -no_splash -threads 2 tests/power/power.tcl
 

@@ -40,6 +40,7 @@ test-flow:
 	$(MAKE) --no-print-directory flow-checks
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory eco-bench-netlist
 
 # the views of the routed layout, and each read-back check failing on a spoiled copy
 test-views: test-flow

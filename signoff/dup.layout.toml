@@ -45,3 +45,10 @@ scheme = "reset"
 from = ["core_rst_n", "fab_rst_n", "u_reset_ctrl.buffers_live"]
 modes = ["func"]
 reason = "reset pins and the stream side's hold on the core side, asserted at once and released through a reset synchroniser in each clock; core_rst_n also reaches the stream side through two fab_clk flops"
+
+# The kit's extra DRC rules run on one core for over an hour at this die
+# size; release 1.1's layout passed them (run 013). Release 1.2's runs leave
+# them out, as the release bars do, and the release notes list them as not
+# run on the 1.2 layout.
+[decks]
+extra_rules = false
