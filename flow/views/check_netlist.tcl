@@ -30,8 +30,12 @@ foreach line [split $annotation "\n"] {
             lappend unannotated $driver
             continue
         }
+        # an open output, such as a spare cell's, has no net and no load
         set net [get_nets -quiet -of_objects [get_pins $driver]]
-        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        if {$net eq "" || $net eq "NULL"} {
+            continue
+        }
+        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
             lappend unannotated $driver
         }
     } elseif {![regexp {^(  \S+)?$} $line]} {
