@@ -13,6 +13,7 @@ module floor_delta (
   output logic       entry_kind_0_new,
   output logic       entry_pass_new,
 
+  input  logic       running,
   input  logic       tof_empty,
   input  logic       packet_closed,
   input  logic       word_valid,
@@ -47,11 +48,12 @@ module floor_delta (
   assign entry_kind_0_new = entry_kind_0 || floor_beat;
   assign entry_pass_new = entry_pass || floor_beat;
 
-  // loader side, with the loader's take condition rebuilt from its registers
+  // loader side, with the loader's take condition rebuilt from its registers:
+  // the loader offers the head of the buffer only while it runs
   logic take_entry;
   logic write_floor;
 
-  assign take_entry = !tof_empty && !packet_closed && !padding && !(word_valid && count_0);
+  assign take_entry = running && !tof_empty && !packet_closed && !padding && !(word_valid && count_0);
   assign write_floor = take_entry && tof_kind == 3'd7;
   assign floor_next = write_floor ? tof_low : floor_value;
   // The confidence has no net of its own in the base: its bits are joined
