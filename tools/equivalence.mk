@@ -23,6 +23,7 @@ equivalence: $(LAYOUT_ROUTED) $(if $(filter base,$(VARIANT)),,$(DUP_BUILD)/eco/s
 	gatesyn ref --top dup $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
 		--findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(EQCHECK_RTL) > $(EQCHECK_DIR)/ref.log 2>&1
 	python3 tools/without_scan_out.py $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/netlist.v
+	$(if $(filter base,$(VARIANT)),,python3 eco/floor_names.py $(ECO_BUILD)/plan.txt $(EQCHECK_DIR)/in/netlist.v $(EQCHECK_DIR)/in/netlist.v)
 	cp -r $(EQCHECK_STAGES) $(EQCHECK_DIR)/in/stages
 	sed -e "s|@LIBERTY@|$$(echo $(EQCHECK_LIBS) | sed 's/ /, /g')|" tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && eqcheck --config job.yaml 2>&1 | tee eqcheck.out
