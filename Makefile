@@ -113,7 +113,9 @@ $(foreach stage,synth floorplan place cts grt route final,$(eval $(STAMPS)/$(sta
 gds: $(DUP_BUILD)/dup.gds
 
 # the GDS of the released layout
-layout-gds: $(LAYOUT_BUILD)/dup.gds
+# the released layout's GDS; for the change also the patched copy of the
+# sources and its synthesis, which the change's sign-off configuration reads
+layout-gds: $(LAYOUT_BUILD)/dup.gds $(if $(filter base,$(VARIANT)),,$(DUP_BUILD)/eco/src/applied $(DUP_BUILD)/eco/synth.v)
 $(DUP_BUILD)/dup.gds: $(DUP_BUILD)/final.def
 	$(FLOW) do-gds
 	python3 scripts/check_top_metal.py $(RESULTS)/6_final.gds
