@@ -662,19 +662,37 @@ their centre (``flow/ties.tcl``).
 
    * - figure
      - release 1.1 (run 015)
-     - release 1.2 base layers
+     - release 1.2 base layers (run 018)
    * - placed cells
      - 224,186
-     - (figure from run NNN)
-   * - longest ``core_clk`` chain
+     - 226,874, of them 3,920 spare cells and 2,966 local tie cells
+   * - cell area
+     - 3,598,150 um2 (run 013)
+     - 3,649,940 um2
+   * - longest scan chain
      - 442
-     - (figure from run NNN)
-   * - idle power ratio
+     - 467 of 500
+   * - idle power ratio, full load from the bench's workload
      - 2.02%
-     - (figure from run NNN)
+     - 2.06%
+   * - full-load power, sign-off power check
+     - 205.4 mW
+     - 205.5 mW
    * - global route, edges one track over
      - 9
-     - (figure from run NNN)
+     - 8
+
+The local tie cells stand in for the 4,353 repair cells that release 1.1's
+one tie-high net of these reset pins took (run 012): the base places 2,966
+tie cells and no repair buffer on those nets, 1,387 cells fewer.
+
+.. image:: ../runs/018-spares.png
+   :width: 600
+
+The map shows the 280 groups of the base (blue), the SRAMs (grey) and a
+sample of the placed cells (light grey), from the final layout of run 018.
+No standard cell lies farther than 155 um (Manhattan) from the centre of a
+group; 99% lie within 142 um.
 
 Late changes
 ------------

@@ -15,3 +15,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_mm2,note
 013-record,3d23cc8,signoff with record,0.364,0.00,0.050,9,0,224186,4.741,make signoff with --record: 29 checks passed and rtl failed on the naming of the crossing buffer words (passes with the retimed entry of b763f69); every own check passed; runs/signoff.csv renewed
 014-idle-mutants,8998fc1,proofs and idle power of mutants,,,,,,,,mutants 21 and 25: root gate enable proofs pass at depth 8 and idle edges by k-induction (572 s); mutant 21 proved to change no output given the reset length and 25 argued for its first four edges after a reset; idle power check catches both on the 1.1 layout (ratio 9.32% and 1550 root gate edges while idle)
 015-release-1.1,afbaeb0,signoff with release bars,0.364,0.00,0.050,9,0,224186,4.741,make signoff from a clean clone of afbaeb0 with the release bars: SIGNOFF PASS with 31 checks (rtl 7 of 7 with the retimed entry; record 20 of 20 against run 013) and every own check passing; figures equal to run 013
+016-base-names,0199956,signoff (stopped),,,,8,,,,first sign-off of the 1.2 base: the checks that read the layout's Verilog stopped on tie nets named as their cells; the route check now fails on such names
+017-base-stopped,7cbc0d1,signoff (command killed),,,,8,,,,sign-off command killed for memory after 10 passing checks; 12 own checks passed and idle power / chip-feed IR / views failed on the spare cells (fixed in bc5be51 and 201228f)
+018-base-signoff,201228f,signoff,0.364,0.00,0.044,8,0,226874,4.793,make signoff VARIANT=base from a clean checkout: SIGNOFF PASS with 29 checks and every own check passing; 3920 spare cells and 2966 local tie cells; power 205.5 mW; extra DRC rules left out
+019-eco-sources,31598ac,signoff (stopped),,,,,,,,sign-off of the change in a clean checkout: the patched sources and their synthesis were not built (fixed in ff4f647); rebuilt 3 of 3; frozen 4 of 4 and slack 42 of 42 passed before the stop
