@@ -173,12 +173,10 @@ so-timing: $(LAYOUT_BUILD)/final.def
 
 # spare cells by kind, their distance to the logic and a map of the groups;
 # for the change, the spares that it uses are drawn in red
-spare-map: $(LAYOUT_BUILD)/final.def scripts/spare_map.py
-	$(if $(filter base,$(VARIANT)),,awk '$$1 == "eco_connect" && $$2 ~ /^{spare_/ {gsub(/[{}]/, "", $$2); print $$2}' \
-		$(LAYOUT_BUILD)/plan.tcl | sort -u > $(LAYOUT_BUILD)/spares_used.txt)
+spare-map: $(LAYOUT_BUILD)/final.def scripts/spare_map.py $(if $(filter base,$(VARIANT)),,$(DUP_BUILD)/final.def)
 	python3 scripts/spare_map.py $(LAYOUT_BUILD)/final.def --out $(LAYOUT_BUILD)/spares.png \
 		$(foreach lef,$(filter-out %sg13g2_stdcell.lef,$(LEFS)),--lef $(lef)) \
-		$(if $(filter base,$(VARIANT)),,--used $(LAYOUT_BUILD)/spares_used.txt) | tee $(LAYOUT_BUILD)/spares.txt
+		$(if $(filter base,$(VARIANT)),,--base $(DUP_BUILD)/final.def) | tee $(LAYOUT_BUILD)/spares.txt
 
 picture: $(LAYOUT_BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen DEF_IN=$(LAYOUT_BUILD)/final.def IMAGE_OUT=$(LAYOUT_BUILD)/final.png openroad -exit -no_splash flow/picture.tcl

@@ -150,9 +150,11 @@ covers it.
        bits are all stored and read, and the loader writes F on kind 7. Every
        net that the change needs is found in the routed base netlist before
        the patch is fixed.
-     - sign-off equivalence of the ECO layout (``signoff/dup_eco.toml``)
-       against the patched RTL resynthesised; floor run ``floor_order``
-       (register 0 and register 4 beats interleaved)
+     - the change's routed netlist proved equal to the patched RTL (``make
+       equivalence``, run 020) and the sign-off's equivalence check against
+       the patched RTL resynthesised (``signoff/dup_eco.toml``, run 020);
+       floor run ``floor_order`` (register 0 and register 4 beats
+       interleaved) on the patched RTL and the routed netlist
    * - DR-15
      - Spare scan flip-flops with tied inputs and no chain fail the chain
        check, and leaving them out of the chains breaks full scan.
@@ -162,8 +164,9 @@ covers it.
        register's flip-flops onto the loader's gated clock by metal, and
        every functional flip-flop stays in a chain of its domain of at most
        500.
-     - scan shift simulation and chain check on the ECO layout; idle power
-       check on the base
+     - scan shift through all 64 chains and the chain check, on the base
+       (run 018, longest 467) and on the change's layout (run 020); idle
+       power check on the base (run 018)
    * - DR-16
      - With F = 0 a stream that writes register 4 still differs from release
        1.1, because the beat counted one ToF error there (two with ``tlast``)
@@ -172,11 +175,14 @@ covers it.
      - Only streams that never name register 4 are said to behave as in
        release 1.1, and the interface description states the changed count.
      - floor run ``floor_status`` (status word with F = 0 written with and
-       without ``tlast``)
+       without ``tlast``), on the patched RTL and the routed netlist, and
+       failing on the base RTL (``make eco-bench-base``)
    * - DR-17
      - With the specification change kept in the ECO patch, the delivered
        interface description would describe release 1.1.
      - medium
      - Only the RTL, model and test changes are a patch. The specification,
        interface description and integration notes describe release 1.2.
-     - review of the release's documents
+     - the patches in ``eco/`` touch ``rtl/``, ``model/`` and ``tests/``
+       alone; ``doc/spec.rst``, ``doc/interface.rst`` and
+       ``doc/integration.rst`` name register 4 directly (26c3d90)

@@ -6,8 +6,8 @@ Reads the layout's DEF: spare cells are the components named
 spare_RR_CC_member, grouped by their RR_CC. Prints the count of each cell kind,
 the number of groups, and how far the standard cells lie from the nearest
 group (largest and 99th percentile, by the centre of each cell and of each
-group). With --used (one instance name a line, as the change's plan lists
-them), the spares in use are drawn in red. Fails if the DEF holds no spare
+group). With --base (the DEF of the layout that a change started from), the spare
+cells whose connections differ from the base's are in use and drawn in red. Fails if the DEF holds no spare
 cell or a group lacks a member that the others have.
 """
 
@@ -50,11 +50,26 @@ def read_def(path):
     return units, die, components
 
 
+def spare_pins(path):
+    """The pins and nets of each spare cell, from the NETS section."""
+    text = open(path).read()
+    section = text.partition("\nNETS ")[2].partition("\nEND NETS")[0]
+    pins = defaultdict(set)
+    for statement in section.split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        net = words[1]
+        for match in re.finditer(r"\(\s*(spare_\d+_\d+_\w+)\s+(\w+)\s*\)", statement):
+            pins[match.group(1)].add((match.group(2), net))
+    return pins
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--out", help="PNG of the groups")
-    parser.add_argument("--used", help="file of spare instance names in use")
+    parser.add_argument("--base", help="DEF of the layout that a change started from")
     parser.add_argument("--lef", action="append", default=[], help="LEF of the SRAMs, for their outlines")
     parser.add_argument("--width", type=int, default=1200)
     args = parser.parse_args()
@@ -95,9 +110,13 @@ def main():
           f"99th percentile {np.percentile(nearest, 99):.0f} um, over {len(points)} cells")
 
     used = set()
-    if args.used:
-        used = {line.strip() for line in open(args.used) if line.strip()}
-        print(f"spare cells in use: {len(used)}")
+    if args.base:
+        now, before = spare_pins(args.def_file), spare_pins(args.base)
+        if not before:
+            sys.exit(f"spare_map: FAIL, no spare cell connections in {args.base}")
+        used = {name for name in now if now[name] != before.get(name)}
+        kinds_used = Counter(re.sub(r"^spare_\d+_\d+_", "", name) for name in used)
+        print(f"spare cells in use: {len(used)} ({', '.join(f'{k} {n}' for k, n in sorted(kinds_used.items()))})")
 
     if args.out:
         scale = args.width / (die[2] - die[0])
