@@ -8,7 +8,19 @@ ToF confidence floor, register 4. The base keeps release 1.1's outline, pins,
 supply straps and RTL (0501fba). The change's RTL, model and test changes
 are patches in ``eco/`` that make applies to a copy; ``rtl/`` is unchanged.
 
-@STATUS@
+Run 020, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+ff4f647 with an empty build folder, rebuilt the base and the change and
+ended in SIGNOFF PASS with 30 checks of ``signoff/dup_eco.toml``; 19 of its 21 own checks passed, and two failed: the project's own clock
+report (the intended useful skew exceeds its 0.3 ns skew bound) and the
+chip-level harness on the change's abstract (32 ``scan_out`` output budgets
+missed on the harness's side). Release 1.2 with the change is therefore not
+signed off in full.
+It renewed ``runs/signoff.csv`` with the change's figures. The base layers
+alone were signed off by run 018 (``make signoff VARIANT=base`` from a clean
+checkout of 201228f: SIGNOFF PASS with 29 checks, every own check passing).
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout with empty build and home folders, is open; release 1.2 is not
+released until it passes.
 
 What changed
 ============
@@ -51,11 +63,101 @@ What changed
   routed netlist.
 - Sign-off configuration: the kit's extra DRC rules are left out of release
   1.2's runs, as the release bars leave them out (see Not run).
+- CI (``.ci/run``) runs the floor runs on the patched RTL, the base's layout
+  with its checks, and the change's layout stage with its flow checks,
+  equivalence check, scan shift and the floor runs on its routed netlist:
+  25 min 53 s from a clean clone of 1f1fb73 with an empty home folder.
+- ``make signoff`` signs off the change (``VARIANT=eco``, the default) and
+  ``make signoff VARIANT=base`` the base layers; ``runs/signoff.csv`` holds
+  the figures of both configurations.
 
-@FIGURES@
+Figures
+=======
+
+Release 1.1 from run 015 at afbaeb0; the 1.2 base from run 018 at 201228f;
+release 1.2 with the change from run 020 at ff4f647.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - 1.2 base
+     - 1.2 with the change
+   * - die
+     - 3,178.56 x 2,128.14 um
+     - the same
+     - the same
+   * - placed cells
+     - 224,186
+     - 226,874
+     - 226,874 (none added, removed, resized or moved)
+   * - spare cells, in use
+     - none
+     - 3,920 in 280 groups
+     - 219 in use
+   * - setup slack, slow corner / hold slack, fast corner
+     - +0.364 / +0.050 ns
+     - +0.364 / +0.044 ns
+     - +0.337 / +0.044 ns
+   * - power at full load, sign-off power check
+     - 205.4 mW
+     - 205.5 mW
+     - 205.7 mW
+   * - idle power ratio
+     - 2.02%
+     - 2.06%
+     - 2.07%
+   * - IR drop, every strap fed / chip's TopMetal2 straps every 500 um
+     - 0.07% / 0.90% and 0.92%
+     - 0.06% / 0.976% and 0.950%
+     - 0.06% / 0.977% and 0.951%
+   * - global route, edges one track over the adjusted capacity
+     - 9
+     - 8
+     - the base's (the change routes its own nets)
+   * - nets rerouted by the change, layers
+     - not applicable
+     - not applicable
+     - 507 (sign-off count), on Metal1 to Metal5 and Via1 to Via4
+   * - ``core_clk`` skew, sign-off clocks check
+     - not recorded
+     - 0.184 ns
+     - 1.244 ns (useful skew on the ToF loader's registers)
+   * - tile time, RTL and final netlist
+     - 4,655 core cycles
+     - 4,655
+     - 4,655
+   * - update latency, fine / middle / coarse
+     - 15 / 13 / 12
+     - 15 / 13 / 12
+     - 15 / 13 / 12
+   * - scan chains
+     - 64, longest 442
+     - 64, longest 467
+     - 64, longest 467
+   * - coverage, lines / branches (locked bench)
+     - 100% / 99.79%
+     - 100% / 99.79%
+     - 99.71% / 99.38%
+   * - mutants caught, all / control
+     - 28 of 30 / 19 of 20
+     - 28 of 30 / 19 of 20
+     - 28 of 30 / 19 of 20
+   * - floor runs, patched RTL / base RTL / routed netlist
+     - not applicable
+     - not applicable
+     - 5 of 5 / each fails / 5 of 5
 
 Known weaknesses
 ================
+
+- The project's own clock report fails on the change: ``core_clk`` skew
+  1.249 ns and insertion 3.299 ns at the slow corner, over its bounds of
+  0.3 and 3.2 ns, from the intended useful skew (run 020).
+- The chip-level harness on the change's abstract misses 32 ``scan_out``
+  output budgets by up to 4.1 ns on the harness's side and routes 1,064
+  nets against the base's 721 (run 020); the cause is open.
 
 - Global routing of the base ends with 8 gcell edges one track over the
   adjusted capacity, all with free tracks (release 1.1: 9); the router
