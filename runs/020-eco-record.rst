@@ -1,6 +1,6 @@
-==========================================================
+============================================================
 020: sign-off of release 1.2 (the change), with ``--record``
-==========================================================
+============================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of ff4f647 with
 an empty build folder, at eight threads for the flow and four cores for the
