@@ -750,14 +750,16 @@ about 0.9 ns later (slow corner) through three spare buffers in front of each
 of their two clock gates; the registers that they feed have over 4 ns of
 slack.
 
-.. list-table:: The confidence floor in metal
+.. list-table:: The confidence floor in metal (run 020)
    :header-rows: 1
 
    * - figure
      - value
    * - spare cells used
-     - (figure from run NNN)
+     - 219: 139 for the change's logic and the floor register, 6 buffers of
+       the useful skew, 74 hold buffers
    * - nets routed again
-     - (figure from run NNN)
+     - 480 touched by the layout stage, 507 counted by the sign-off's
+       ``[frozen]`` check, on Metal1 to Metal5 and Via1 to Via4
    * - setup slack, slow corner / hold slack, fast corner
-     - (figure from run NNN)
+     - +0.337 ns / +0.044 ns
