@@ -10,17 +10,17 @@ are patches in ``eco/`` that make applies to a copy; ``rtl/`` is unchanged.
 
 Run 020, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
 ff4f647 with an empty build folder, rebuilt the base and the change and
-ended in SIGNOFF PASS with 30 checks of ``signoff/dup_eco.toml``; 19 of its 21 own checks passed, and two failed: the project's own clock
-report (the intended useful skew exceeds its 0.3 ns skew bound) and the
-chip-level harness on the change's abstract (32 ``scan_out`` output budgets
-missed on the harness's side). Release 1.2 with the change is therefore not
-signed off in full.
-It renewed ``runs/signoff.csv`` with the change's figures. The base layers
-alone were signed off by run 018 (``make signoff VARIANT=base`` from a clean
-checkout of 201228f: SIGNOFF PASS with 29 checks, every own check passing).
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout with empty build and home folders, is open; release 1.2 is not
-released until it passes.
+ended in SIGNOFF PASS with 30 checks of ``signoff/dup_eco.toml``, and it
+renewed ``runs/signoff.csv`` with the change's figures. 19 of its 21 own
+checks passed; two failed: the project's own clock report (the intended
+useful skew exceeds its 0.3 ns skew bound) and the chip-level harness on the
+change's abstract (32 ``scan_out`` output budgets missed on the harness's
+side). Release 1.2 with the change is therefore not signed off in full. The
+base layers alone were signed off by run 018 (``make signoff VARIANT=base``
+from a clean checkout of 201228f: SIGNOFF PASS with 29 checks, every own
+check passing). The release run, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout with empty build and home folders, is open; release
+1.2 is not released until it passes.
 
 What changed
 ============
