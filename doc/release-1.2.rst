@@ -156,8 +156,11 @@ Known weaknesses
   1.249 ns and insertion 3.299 ns at the slow corner, over its bounds of
   0.3 and 3.2 ns, from the intended useful skew (run 020).
 - The chip-level harness on the change's abstract misses 32 ``scan_out``
-  output budgets by up to 4.1 ns on the harness's side and routes 1,064
-  nets against the base's 721 (run 020); the cause is open.
+  output budgets by up to 4.1 ns on the harness's side (run 020). The
+  harness balances its clock to the slow timing model's latest ``core_clk``
+  insertion, which the useful skew raised from 2.047 ns to 3.080 ns; a chip
+  that does the same meets the same misses. The timing models thus carry
+  the useful skew of the ToF loader's registers.
 
 - Global routing of the base ends with 8 gcell edges one track over the
   adjusted capacity, all with free tracks (release 1.1: 9); the router

@@ -73,7 +73,12 @@ the 21 steps, 19 passed and two failed:
 - harness: the chip-level harness built on the change's abstract routed
   1,064 nets (the base's run 018: 721) and missed the output budget of 32
   ``scan_out`` ports by up to 4.1 ns on the harness's side, at the slow
-  corner. The cause was not found in the session. Open.
+  corner. Its clock reaches the harness's registers at 3.435 ns, because
+  the harness builds its clock tree to the latest ``core_clk`` insertion of
+  the block's slow timing model, which the useful skew raised from 2.047 ns
+  (run 018) to 3.080 ns. The useful skew thus reaches the block's views; a
+  chip that balances its clock to the model's latest insertion meets the
+  same. Open.
 
 
 Figures
