@@ -8,19 +8,19 @@ ToF confidence floor, register 4. The base keeps release 1.1's outline, pins,
 supply straps and RTL (0501fba). The change's RTL, model and test changes
 are patches in ``eco/`` that make applies to a copy; ``rtl/`` is unchanged.
 
-Run 020, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
-ff4f647 with an empty build folder, rebuilt the base and the change and
-ended in SIGNOFF PASS with 30 checks of ``signoff/dup_eco.toml``, and it
-renewed ``runs/signoff.csv`` with the change's figures. 19 of its 21 own
-checks passed; two failed: the project's own clock report (the intended
-useful skew exceeds its 0.3 ns skew bound) and the chip-level harness on the
-change's abstract (32 ``scan_out`` output budgets missed on the harness's
-side). Release 1.2 with the change is therefore not signed off in full. The
-base layers alone were signed off by run 018 (``make signoff VARIANT=base``
-from a clean checkout of 201228f: SIGNOFF PASS with 29 checks, every own
-check passing). The release run, ``make signoff SIGNOFF_FLAGS=--release``
-from a clean checkout with empty build and home folders, is open; release
-1.2 is not released until it passes.
+Run 021, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+d9c4e4d with empty build and home folders, rebuilt the base and the change
+and ended in SIGNOFF PASS with 31 checks of ``signoff/dup_eco.toml`` under
+the release bars; its record check found the figures equal to those of run
+020 (``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+ff4f647), which renewed ``runs/signoff.csv``. 19 of the 21 own checks
+passed. Two failed, in both runs: the project's own clock report (the
+intended useful skew exceeds its 0.3 ns skew bound) and the chip-level
+harness on the change's abstract (32 ``scan_out`` output budgets missed on
+the harness's side). Release 1.2 is therefore signed off by the sign-off
+command but not at every target of its own. The base layers alone were
+signed off by run 018 (``make signoff VARIANT=base`` from a clean checkout
+of 201228f: SIGNOFF PASS with 29 checks, every own check passing).
 
 What changed
 ============
@@ -75,7 +75,8 @@ Figures
 =======
 
 Release 1.1 from run 015 at afbaeb0; the 1.2 base from run 018 at 201228f;
-release 1.2 with the change from run 020 at ff4f647.
+release 1.2 with the change from run 020 at ff4f647, which the release run
+021 at d9c4e4d found again.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +195,8 @@ Not run
 =======
 
 - The kit's extra DRC rules and the density rules, on the base and on the
-  change (``[decks]`` of ``signoff/dup.layout.toml``); release 1.1's layout
+  change (``[decks]`` of ``signoff/dup.layout.toml``, and the release bars
+  leave them out for a design of over 10,000 cells); release 1.1's layout
   passed the extra rules in run 013. DRC and LVS treat the SRAMs as black
   boxes.
 - No scan test patterns, so no fault coverage.
