@@ -31,10 +31,11 @@ ECO_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/veril
 # bench knows only its own test names and reads tests/cases/TEST_*.hex below
 # its working folder, so each floor run starts in the folder of its case.
 ECO_BENCH_PLUSARGS := floor_levels:+test=config floor_order:+test=config floor_status:+test=tof_errors \
-	floor_reset_core:+test=reset_core floor_reset_min:+test=reset_min,+seed=7,+verilator+rand+reset+2
+	floor_reset_core:+test=reset_core floor_reset_min:+test=reset_min,+seed=7,+verilator+rand+reset+2 \
+	floor_held:+test=config
 ECO_LOCKED_PLUSARGS = $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('design.json'))['bench']['plusargs']))")
 
-.PHONY: eco-floor-cases eco-bench eco-bench-base eco-units
+.PHONY: eco-floor-cases eco-bench eco-bench-base eco-floor-probe eco-units
 
 eco-floor-cases: $(ECO_FLOOR_DIR)/written
 $(ECO_FLOOR_DIR)/written: $(ECO_SRC)/applied
@@ -43,13 +44,14 @@ $(ECO_FLOOR_DIR)/written: $(ECO_SRC)/applied
 	python3 $(ECO_SRC)/tests/floor/make_floor_cases.py --out $(ECO_FLOOR_DIR) > $(ECO_FLOOR_DIR)/make_floor_cases.log
 	touch $@
 
-# bench build: $(1) folder, $(2) RTL files
+# bench build: $(1) folder, $(2) RTL files, $(3) top module if not the
+# bench's own, $(4) further files
 define ECO_BENCH_BUILD_RULE
 	rm -rf $(1)
 	mkdir -p $(1)
 	verilator --binary --timing --timescale 1ns/1ps -j $(ECO_THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-		--x-initial unique --x-assign unique --top-module dup_tb --Mdir $(1)/obj -o bench \
-		$(addprefix -v ,$(ECO_SRAM_MODELS)) -v tests/models/sg13g2_slgcp_1.v $(2) tb/dup_tb.sv \
+		--x-initial unique --x-assign unique --top-module $(or $(3),dup_tb) --Mdir $(1)/obj -o bench \
+		$(addprefix -v ,$(ECO_SRAM_MODELS)) -v tests/models/sg13g2_slgcp_1.v $(2) tb/dup_tb.sv $(4) \
 		> $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
 endef
 
@@ -98,6 +100,30 @@ eco-bench: $(ECO_BENCH_BUILD)/patched/obj/bench $(ECO_FLOOR_DIR)/written
 # every floor run must fail on the unpatched RTL
 eco-bench-base: $(ECO_BENCH_BUILD)/base/obj/bench $(ECO_FLOOR_DIR)/written
 	$(call ECO_BENCH_RUNS,$(ECO_BENCH_BUILD)/base,$(ECO_BENCH_PLUSARGS),1)
+
+# The probe wraps the bench and reads the loader by hierarchical name. It
+# passes where a register 4 entry waited at the head of the ToF buffer while
+# the loader was stopped, was then taken and changed F, and samples followed
+# whose fate the new F decides. ECO_PROBE_CASE=floor_status must fail, since
+# its held entries leave F at 0.
+ECO_PROBE_CASE ?= floor_held
+ECO_PROBE := $(ECO_SRC)/tests/floor/floor_hold_probe.sv
+
+$(ECO_BENCH_BUILD)/probe/obj/bench: $(ECO_SRC)/applied tb/dup_tb.sv
+	$(call ECO_BENCH_BUILD_RULE,$(ECO_BENCH_BUILD)/probe,$(ECO_RTL),floor_hold_probe,$(ECO_PROBE))
+
+eco-floor-probe: $(ECO_BENCH_BUILD)/probe/obj/bench $(ECO_FLOOR_DIR)/written
+	@log=$(ECO_BENCH_BUILD)/probe/$(ECO_PROBE_CASE).log; \
+	plusargs=$$(echo "$(patsubst $(ECO_PROBE_CASE):%,%,$(filter $(ECO_PROBE_CASE):%,$(ECO_BENCH_PLUSARGS)))" | tr , ' '); \
+	if [ -z "$$plusargs" ]; then echo "FAIL no floor run named $(ECO_PROBE_CASE)"; exit 1; fi; \
+	(cd $(ECO_FLOOR_DIR)/$(ECO_PROBE_CASE) && timeout 300 $(ECO_BENCH_BUILD)/probe/obj/bench +verilator+seed+1 $$plusargs +period_ns=6.451) > $$log 2>&1; \
+	status=$$?; \
+	grep '^probe\|^PROBE\|^BENCH' $$log; \
+	if [ $$status -eq 0 ] && grep -q '^PROBE PASS' $$log && grep -q '^BENCH PASS' $$log; then \
+	  echo "PASS probe on $(ECO_PROBE_CASE)"; \
+	else \
+	  echo "FAIL probe on $(ECO_PROBE_CASE) (see $$log)"; exit 1; \
+	fi
 
 ECO_INFRA_BENCHES := fab_framing_tb async_fifo_tb stream_reset_tb drain_tb
 
