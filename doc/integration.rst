@@ -731,10 +731,16 @@ ports, pins and outline of the changed layout with the base's final layout,
 and its goals hold the cells added, removed and moved at 0 and the rerouted
 nets at 600 at most. Its equivalence check takes the patched RTL, synthesised
 in full, as the reference. The floor runs of the testbench (``floor_levels``,
-``floor_order``, ``floor_status``, ``floor_reset_core`` and
-``floor_reset_min``) run on the patched RTL (``make eco-bench``), must each
+``floor_order``, ``floor_status``, ``floor_reset_core``, ``floor_reset_min``
+and ``floor_held``) run on the patched RTL (``make eco-bench``), must each
 fail on the base RTL (``make eco-bench-base``), and run again on the routed
-netlist of the change (``make eco-bench-netlist``).
+netlist of the change (``make eco-bench-netlist``). In ``floor_held`` each
+register 4 beat follows the end of a ToF packet, so its entry waits at the
+head of the ToF buffer while the loader is stopped, for the guide packet or
+for the solver, and the samples after it lie between the old and the new
+floor. ``make eco-floor-probe`` runs that case with a probe on the loader,
+which reports each such entry and fails unless one of them changes F ahead of
+samples whose fate the new F decides.
 
 For the confidence floor, a register 4 beat crosses to the core side as ToF
 entry kind 7 with its data, since the base stores and reads all three kind

@@ -171,9 +171,11 @@ Known weaknesses
   errors, both shared by the check: a register that resets to one held
   inverted, and the loader's running state missing from the take condition.
   The floor runs on the routed netlist found the first, the equivalence
-  check the second. The floor runs do not reach a register 4 beat at the
-  head of the ToF buffer while the loader is stopped; the equivalence check
-  covers it.
+  check the second. The floor runs of run 020 did not reach a register 4
+  beat at the head of the ToF buffer while the loader is stopped; the
+  equivalence check covers it there. The later floor run ``floor_held``
+  reaches it on the patched RTL and fails on the base RTL, and has not yet
+  run on the routed netlist.
 - The change clocks the ToF loader's sample and word registers about 0.9 ns
   later (slow corner) through spare buffers, and 74 spare buffers delay
   shift, data and clock-gate enable inputs for hold. The hold slack of the
