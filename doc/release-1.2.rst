@@ -173,9 +173,9 @@ Known weaknesses
   The floor runs on the routed netlist found the first, the equivalence
   check the second. The floor runs of run 020 did not reach a register 4
   beat at the head of the ToF buffer while the loader is stopped; the
-  equivalence check covers it there. The later floor run ``floor_held``
-  reaches it on the patched RTL and fails on the base RTL, and has not yet
-  run on the routed netlist.
+  equivalence check covers it there. The floor run ``floor_held``, added
+  after the release, reaches it on the patched RTL and on the release's
+  routed netlist (run 022) and fails on the base RTL.
 - The change clocks the ToF loader's sample and word registers about 0.9 ns
   later (slow corner) through spare buffers, and 74 spare buffers delay
   shift, data and clock-gate enable inputs for hold. The hold slack of the
