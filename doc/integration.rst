@@ -246,8 +246,8 @@ The chip's clock tree should treat each clock pin as one sink with the
 block's mean register insertion, because every port budget counts from the
 mean register clock arrival.
 
-In release 1.2 the change clocks 97 registers of the ToF loader up to 1.2 ns
-after the rest (useful skew), so the slow model's latest ``core_clk``
+In release 1.2 the change clocks 97 registers of the ToF loader up to 1.25 ns
+after the earliest (useful skew), so the slow model's latest ``core_clk``
 insertion reads 3.080 ns while the register mean stays 2.145 ns and the
 port registers keep theirs (run 021). A chip tree built to the model's
 latest insertion, as the harness below builds its own, places the chip's
