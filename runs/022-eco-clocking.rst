@@ -64,6 +64,16 @@ What the attempts show:
   registers, delays the trunk's other leaves (new hold misses at the fast
   corner) and, in sign-off's extraction, gives back the gain (C1, C2).
 
+Most of the gap between the flow and sign-off comes from the slow corner's
+wiring: sign-off takes the kit's extraction rules, which are nominal, with
+their capacitance times 1.12 (its note on the corners check), while the flow
+and the change's layout stage read them as they are. On the released layout
+the slowest path of the change (``rd_binary[3]`` to ``word_data[40]``) reads
++0.675 ns with the flow's extraction, +0.398 ns with every capacitance of
+that extraction times 1.12 (``022/scale_spef.py`` and
+``022/scaled_slack.tcl``), and +0.337 ns in sign-off (run 021). A later
+change should judge its estimates with that factor.
+
 A later change of this kind needs free spare buffers near the ToF loader and
 a clock tap at an upper level of the tree in the base layers, which release
 1.2's base does not hold. The change of release 1.2 therefore stays as run
