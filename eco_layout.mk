@@ -40,12 +40,8 @@ $(ECO_BUILD)/plan.tcl: $(STAMPS)/eco_plan
 	grep -q '^plan: PASS' $(ECO_BUILD)/plan.log
 	mv $@.new $@
 
-# connections and routing on a copy of the base's final database; the clock
-# gates whose registers take the comparison, the sizes of the spare buffers
-# that delay its clock, from the gate's clock pin back to its source, and the hold margin (ns, fast corner, estimated wires) that the
-# registers' inputs keep
-ECO_SKEW_GATES = u_loader.u_tof.u_word_gate.u_cell u_loader.u_tof.u_low_gate.u_cell
-ECO_SKEW_BUFFERS = small small small
+# connections and routing on a copy of the base's final database, and the
+# hold margin (ns, fast corner, estimated wires) that the registers' inputs keep
 ECO_HOLD_MARGIN = 0.07
 INPUTS_eco_layout = $(ECO_BUILD)/plan.tcl eco/floor.tcl $(DUP_BUILD)/final.def flow/config.mk eco_layout.mk
 eco-layout: $(ECO_BUILD)/final.def
@@ -55,7 +51,7 @@ $(ECO_BUILD)/final.def: $(STAMPS)/eco_layout
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	for copy in eco_start 6_1_fill 6_final; do cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/$$copy.sdc; done
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/floor.tcl ECO_PLAN=$(ECO_BUILD)/plan.tcl RUN_LOG_NAME_STEM=eco_floor \
-		ECO_SKEW_GATES='$(ECO_SKEW_GATES)' ECO_SKEW_BUFFERS='$(ECO_SKEW_BUFFERS)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		> $(ECO_BUILD)/floor.log 2>&1
 	grep -E '^eco: ' $(ECO_BUILD)/floor.log
 	$(ECO_FLOW) do-6_report > $(ECO_BUILD)/report.log 2>&1

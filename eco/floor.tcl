@@ -86,22 +86,10 @@ proc buffer_pin {inst_name pin size tag} {
     return $name
 }
 
-# Useful skew: the comparison ends at the ToF loader's sample and word
-# registers, which launch nothing that misses by far, so the clock gates of
-# those registers take their clock later, each through a chain of spare
-# buffers. The floor register and the loader's other registers keep theirs.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-set chain {}
-foreach gate $::env(ECO_SKEW_GATES) {
-    set chain {}
-    foreach size $::env(ECO_SKEW_BUFFERS) {
-        lappend chain [buffer_pin $gate CLK $size skew]
-    }
-    puts "eco: clock of $gate through [llength $chain] spare buffers: $chain"
-}
 
-# Hold: each shift, data or clock-gate enable input that the later clock
+# Hold: each shift, data or clock-gate enable input that the change
 # leaves short of ECO_HOLD_MARGIN at the fast corner gets a spare buffer in
 # front, for up to three rounds, by estimated wires.
 estimate_parasitics -placement

@@ -1,7 +1,6 @@
 # The change's gates lie in spare groups up to a few hundred micrometres
 # apart, so depth costs more than area. The confidence comes last, through the
-# buffer's read select, and the padding gates want both polarities of the
-# result.
+# buffer's read select.
 create_clock -name virtual -period 1.0
 set_input_delay 0 -clock virtual [all_inputs]
 set_input_delay 0.4 -clock virtual [get_ports {confidence_a* confidence_b*}]

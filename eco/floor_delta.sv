@@ -25,8 +25,15 @@ module floor_delta (
   input  logic [7:0] floor_value,
   input  logic       padding,
   output logic [7:0] floor_next,
-  output logic [1:0] zero_sample,
-  output logic [1:0] zero_sample_n
+  output logic       keep_next,
+
+  // the halves of the word, each kept or cleared by its flag
+  input  logic        keep_low,
+  input  logic        keep_word,
+  input  logic [23:0] low_q,
+  input  logic [23:0] word_q,
+  output logic [23:0] low_masked,
+  output logic [23:0] word_masked
 );
 
   // stream side: a register 4 beat's own entry becomes kind 7 with its data.
@@ -58,8 +65,9 @@ module floor_delta (
   assign floor_next = write_floor ? tof_low : floor_value;
   // The confidence has no net of its own in the base: its bits are joined
   // from the two halves of the buffer's read select. The comparison is a
-  // tree of multiplexers on the equal bits, six gates from the confidence to
-  // the select, because it follows the read select within one core_clk cycle.
+  // tree of multiplexers on the equal bits, and its result goes to the two
+  // keep flags alone, so that it has a whole core_clk cycle less the flags'
+  // setup.
   logic [7:0] confidence_n;
   logic [7:0] below_bit;
   logic [7:0] equal_bit;
@@ -88,10 +96,22 @@ module floor_delta (
 
   sg13g2_and2_1 u_equal_nibble (.A(equal_pair[3]), .B(equal_pair[2]), .X(equal_nibble));
   sg13g2_mux2_1 u_below_floor (.A0(below_nibble[1]), .A1(below_nibble[0]), .S(equal_nibble), .X(below_floor));
-  // two copies of each polarity, one for each half of the padding gates
-  for (genvar copy = 0; copy < 2; copy++) begin : g_zero
-    sg13g2_or2_1 u_zero (.A(padding), .B(below_floor), .X(zero_sample[copy]));
-    sg13g2_nor2_1 u_zero_n (.A(padding), .B(below_floor), .Y(zero_sample_n[copy]));
+  sg13g2_inv_1 u_keep (.A(below_floor), .Y(keep_next));
+
+  // Each flag reaches its 24 gates through three buffers of eight loads. The
+  // gates lie off the comparison's path, between registers with several
+  // nanoseconds to spare.
+  logic [2:0] keep_low_buffered;
+  logic [2:0] keep_word_buffered;
+
+  for (genvar branch = 0; branch < 3; branch++) begin : g_flag
+    sg13g2_buf_8 u_low (.A(keep_low), .X(keep_low_buffered[branch]));
+    sg13g2_buf_8 u_word (.A(keep_word), .X(keep_word_buffered[branch]));
+  end
+
+  for (genvar bit_index = 0; bit_index < 24; bit_index++) begin : g_mask
+    sg13g2_and2_1 u_low (.A(low_q[bit_index]), .B(keep_low_buffered[bit_index / 8]), .X(low_masked[bit_index]));
+    sg13g2_and2_1 u_word (.A(word_q[bit_index]), .B(keep_word_buffered[bit_index / 8]), .X(word_masked[bit_index]));
   end
 
 endmodule

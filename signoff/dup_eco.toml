@@ -24,9 +24,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the change's own nets, the spare buffers that delay the ToF loader's clock
-# and the hold buffers on the inputs that the later clock leaves short, each
-# with the tie net that it leaves
+# the change's own nets (the comparison, the keep flags and the 48 gates that
+# clear a half of the word) and any hold buffers, each with the tie net that it
+# leaves
 [[goal]]
 figure = "nets_rerouted"
 max = 600
