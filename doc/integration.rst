@@ -246,14 +246,16 @@ The chip's clock tree should treat each clock pin as one sink with the
 block's mean register insertion, because every port budget counts from the
 mean register clock arrival.
 
-In release 1.2 the change clocks 97 registers of the ToF loader up to 1.25 ns
-after the earliest (useful skew), so the slow model's latest ``core_clk``
-insertion reads 3.080 ns while the register mean stays 2.145 ns and the
-port registers keep theirs (run 021). A chip tree built to the model's
-latest insertion, as the harness below builds its own, places the chip's
-registers about 1 ns late against the block's outputs: the hold repair
-that follows costs the ``scan_out`` paths their setup budget (runs 020 and
-021). Balance ``core_clk`` to the register mean given here.
+In release 1.2 the change clocked 97 registers of the ToF loader up to
+1.25 ns after the earliest (useful skew), so that the slow model's latest
+``core_clk`` insertion read 3.080 ns while the register mean stayed 2.145 ns
+(run 021); a chip tree built to that latest insertion, as the harness below
+builds its own, missed the ``scan_out`` budgets. Release 1.2.1 makes the
+same change without moving any register's clock: its registers of
+``core_clk`` lie between 2.050 and 2.265 ns at the slow corner (mean
+2.140 ns) and the slow model's latest insertion reads 2.095 ns at zero pin
+slew, against the base's 2.047 ns (run 023). A chip tree built to the
+model's latest insertion or to the register mean both serve.
 
 Port timing
 ===========
@@ -724,15 +726,15 @@ that path hands its load to the big buffer of its own group, and buffers of
 long nets take the shortest way to their loads.
 
 The layout stage ``eco/floor.tcl`` runs on a copy of the base's routed
-database. It makes the planned connections. Where the change lengthens a path
-into registers that launch only paths with ample slack, it clocks those
-registers later: the clock pin of their clock gate is moved behind a chain of
-spare buffers (useful skew, ``ECO_SKEW_GATES`` and ``ECO_SKEW_BUFFERS`` in
-``eco_layout.mk``). Every register or clock-gate input that the later clock
-leaves short of the hold margin at the fast corner then gets a spare buffer in
-front, in up to three rounds. The stage removes the wires of every touched
-net, routes only those nets again, and checks antennas. No cell is added,
-removed, resized or moved.
+database. It makes the planned connections. Every register or clock-gate
+input that the change leaves short of the hold margin at the fast corner gets
+a spare buffer in front, in up to three rounds (release 1.2.1 needed none).
+The stage removes the wires of every touched net, routes only those nets
+again, and checks antennas. No cell is added, removed, resized or moved, and
+no clock pin of the base is moved: a late change should end its new logic
+in new registers with a whole cycle, as the keep flags below do, rather than
+delay the clock of registers that the base times (release 1.2 did, and its
+views and the chip-level harness carried the delay; run 022).
 
 The change has its own sign-off configuration, ``signoff/dup_eco.toml``, with
 the limits of the base. Its ``[frozen]`` table compares the base layers,
@@ -754,16 +756,19 @@ samples whose fate the new F decides.
 For the confidence floor, a register 4 beat crosses to the core side as ToF
 entry kind 7 with its data, since the base stores and reads all three kind
 bits of an entry. The loader holds F in eight spare flip-flops near it. Their
-clock pins are reconnected to a leaf of the loader's gated clock branch,
-driven by a spare buffer, and their reset pins to the loader's reset. They
-stay in the ``core_clk`` chains where the base put them. Each of their shift
-inputs passes a spare buffer for hold, because the new leaf is clocked later
-than the chain flip-flops before them. The comparison c < F is a tree of
-multiplexers, whose result joins the select that zeroes a padded sample. The
-loader's sample and word registers, where that select ends, take their clock
-about 0.9 ns later (slow corner) through three spare buffers in front of each
-of their two clock gates; the registers that they feed have over 4 ns of
-slack.
+clock pins are reconnected to two new leaves of the loader's gated clock
+branch, each a spare buffer one level above the branch's leaf buffers, and
+their reset pins to the loader's reset. They stay in the ``core_clk`` chains
+where the base put them, and each of their shift inputs passes a spare
+buffer for hold. The comparison c >= F is a tree of multiplexers from the
+buffer's read select to two keep flags, spare flip-flops clocked with the
+halves of the word (``keep_low`` on the low sample's gated clock, through a
+spare inverter beside the driver of the level above its leaves;
+``keep_word`` on a leaf of the word's gated clock). 48 spare AND gates, or
+NAND2 with an inverter, or MUX2, clear the low half on its way from
+``low_sample`` into the word and the word's sample field on its way to the
+edge store's write port, where the paths have 3.9 ns of slack; the sample
+select keeps the base's padding alone.
 
 .. list-table:: The confidence floor in metal (run 020)
    :header-rows: 1
