@@ -151,8 +151,9 @@ covers it.
        net that the change needs is found in the routed base netlist before
        the patch is fixed.
      - the change's routed netlist proved equal to the patched RTL (``make
-       equivalence``, run 020) and the sign-off's equivalence check against
-       the patched RTL resynthesised (``signoff/dup_eco.toml``, run 020);
+       equivalence``, runs 020 and 024) and the sign-off's equivalence check
+       against the patched RTL resynthesised (``signoff/dup_eco.toml``, runs
+       020 and 024);
        floor run ``floor_order`` (register 0 and register 4 beats
        interleaved) on the patched RTL and the routed netlist
    * - DR-15
@@ -161,12 +162,12 @@ covers it.
      - medium
      - The spare flip-flops sit in the ``core_clk`` chains on a branch behind
        a clock gate that only ``scan_en`` opens. The ECO moves the floor
-       register's flip-flops onto the loader's gated clock by metal, and
-       every functional flip-flop stays in a chain of its domain of at most
-       500.
+       register's flip-flops and the two keep flags onto the loader's gated
+       clocks by metal, and every functional flip-flop stays in a chain of
+       its domain of at most 500.
      - scan shift through all 64 chains and the chain check, on the base
-       (run 018, longest 467) and on the change's layout (run 020); idle
-       power check on the base (run 018)
+       (run 018, longest 467) and on the change's layouts (runs 020 and
+       024); idle power check on the base (run 018)
    * - DR-16
      - With F = 0 a stream that writes register 4 still differs from release
        1.1, because the beat counted one ToF error there (two with ``tlast``)

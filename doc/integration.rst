@@ -770,16 +770,18 @@ NAND2 with an inverter, or MUX2, clear the low half on its way from
 edge store's write port, where the paths have 3.9 ns of slack; the sample
 select keeps the base's padding alone.
 
-.. list-table:: The confidence floor in metal (run 020)
+.. list-table:: The confidence floor in metal, release 1.2.1 (run 024)
    :header-rows: 1
 
    * - figure
      - value
    * - spare cells used
-     - 219: 139 for the change's logic and the floor register, 6 buffers of
-       the useful skew, 74 hold buffers
+     - 233 in 40 of the 280 groups: 32 AND2, 32 NAND2, 23 NOR2, 12 OR2, 35
+       MUX2, 7 XOR2, 44 inverters, 11 small and 27 big buffers, 10
+       flip-flops (the floor register and two keep flags); no hold buffer
    * - nets routed again
-     - 480 touched by the layout stage, 507 counted by the sign-off's
+     - 469 touched by the layout stage, 487 counted by the sign-off's
        ``[frozen]`` check, on Metal1 to Metal5 and Via1 to Via4
    * - setup slack, slow corner / hold slack, fast corner
-     - +0.337 ns / +0.044 ns
+     - +0.366 ns / +0.044 ns (the change's slowest path: +0.687 ns with the
+       flow's extraction, run 023)

@@ -21,6 +21,8 @@ the harness's side). Release 1.2 is therefore signed off by the sign-off
 command but not at every target of its own. The base layers alone were
 signed off by run 018 (``make signoff VARIANT=base`` from a clean checkout
 of 201228f: SIGNOFF PASS with 29 checks, every own check passing).
+Release 1.2.1 makes the same change on the same base without the later
+capture clock (``doc/release-1.2.1.rst``).
 
 What changed
 ============

@@ -25,13 +25,13 @@ dup_eco,bench_tile_cycles,4655
 dup_eco,cell_area_um2,3.64994e+06
 dup_eco,core_area_um2,6.64988e+06
 dup_eco,die_area_um2,6.76442e+06
-dup_eco,excepted_endpoints,1063
+dup_eco,excepted_endpoints,1071
 dup_eco,exceptions,17
-dup_eco,hold_slack_ns,0.044258
+dup_eco,hold_slack_ns,0.044363
 dup_eco,max_delays_ns,65.9334
 dup_eco,period_ns,6.451
-dup_eco,power_mw,205.675
-dup_eco,setup_slack_ns,0.33734
-dup_eco,synth_cells,196082
-dup_eco,timed_endpoints,122364
-dup_eco,wire_length_um,1.23202e+07
+dup_eco,power_mw,205.578
+dup_eco,setup_slack_ns,0.366087
+dup_eco,synth_cells,197569
+dup_eco,timed_endpoints,122372
+dup_eco,wire_length_um,1.22731e+07
