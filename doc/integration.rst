@@ -767,7 +767,8 @@ spare inverter beside the driver of the level above its leaves;
 ``keep_word`` on a leaf of the word's gated clock). 48 spare AND gates, or
 NAND2 with an inverter, or MUX2, clear the low half on its way from
 ``low_sample`` into the word and the word's sample field on its way to the
-edge store's write port, where the paths have 3.9 ns of slack; the sample
+edge store's write port, where every path through them or from the flags
+has at least 3.2 ns of slack at the slow corner; the sample
 select keeps the base's padding alone.
 
 .. list-table:: The confidence floor in metal, release 1.2.1 (run 024)

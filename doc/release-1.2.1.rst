@@ -30,7 +30,8 @@ What changed
   gates (or a NAND2 with an inverter, or a MUX2) clear a half whose flag is
   clear: the low half on its way from ``low_sample`` into the word, and the
   word's sample field (bits 55:32) on its way to the edge store's write port.
-  Those paths have 3.9 ns of slack and more at the slow corner. The sample
+  Every path through those gates or from the flags has at least 3.2 ns
+  of slack at the slow corner (flow extraction). The sample
   select keeps the base's padding alone. The ToF loader's word output is
   named ``word_out`` in the patched RTL, because ``word_data`` is now the
   register behind it.
