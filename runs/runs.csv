@@ -24,3 +24,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_mm2,note
 022-eco-clocking,efa15a0,flow and sign-off timing checks (--only),,,,,,,,three attempts at the change without the later capture clock (no skew / capture skew to need / earlier read pointer): sign-off setup -0.246 / +0.209 / -0.298 and -0.506 ns; the capture skew fails the harness and the earlier read pointer loses hold; none adopted; floor runs with floor_held 6 of 6 on the released routed netlist
 023-eco-keep-flags,6b3748a,flow and sign-off checks (--only),0.366,,0.044,,,226874,,the change with two keep flags and no later capture clock: sign-off slack / clocks / electrical / frozen / bench / coverage / mutants / equiv pass (skew 0.190 ns; 487 nets rerouted; 233 spares); own clock report (skew 0.215 ns) and harness pass; equivalence passes after the patch clears bits 55:32 alone
 024-keep-flags-record,6152ee9,signoff with record,0.366,0.00,0.044,8,0,226874,4.793,make signoff --record of release 1.2.1 (keep flags) from a clean clone: SIGNOFF PASS with 30 checks ([frozen]: 0 cells added/removed/resized/moved; 487 nets rerouted); 21 of 21 own checks passed (clock report skew 0.215 ns; harness every budget held); power 205.6 mW; runs/signoff.csv renewed; extra DRC rules left out
+025-release-stopped,0fddcfc,signoff with release bars (stopped),,,,,,226874,,make signoff SIGNOFF_FLAGS=--release from a clean clone with empty build and home folders: the sign-off command was killed by the out-of-memory killer after 6 minutes (10 checks passed) while run 026 ran beside it; scan shift / idle power 2.07% / IR 0.977% and 0.950% passed; stopped in the floor runs
+026-extra-rules-stopped,6152ee9,drc with the kit's extra rules (--only),,,,,,226874,,signoff/dup_eco_decks.toml --only drc on run 024's layout: main decks and extra parts 1 to 5 without a marker; extra part 0 unfinished after 1 h 58 min and stopped for the release run; extra rules stay not run
