@@ -16,9 +16,14 @@ against the base's final layout (base layers, ports, pins and outline kept)
 with no cell added, removed, resized or moved and 487 nets rerouted; it
 renewed ``runs/signoff.csv``. All 21 of the project's own checks passed,
 the clock report and the chip-level harness among them. The release run,
-``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout with empty
-build and home folders, has not run yet; this release is not made until it
-passes and its commit is named here.
+run 027, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+0fddcfc with empty build and home folders, rebuilt the same layout and ended
+in SIGNOFF PASS with 31 checks under the release bars; its record check
+found the figures equal to run 024's, and all 21 own checks passed again.
+Release 1.2.1 is the layout that 0fddcfc builds, the change of 6b3748a on
+the base of 201228f with the views of 6152ee9. The first release run, run
+025, lost its sign-off command to the out-of-memory killer while another
+sign-off session ran beside it, and was stopped.
 
 What changed
 ============
@@ -53,7 +58,8 @@ Figures
 =======
 
 Release 1.2 from run 020 at ff4f647 (found again by the release run 021);
-release 1.2.1 from run 024 at 6152ee9. The base is run 018's.
+release 1.2.1 from run 024 at 6152ee9 (found again by the release run 027 at
+0fddcfc). The base is run 018's.
 
 .. list-table::
    :header-rows: 1
@@ -148,8 +154,10 @@ Known weaknesses
 Not run
 =======
 
-- The kit's extra DRC rules and the density rules (``[decks]``), as in
-  release 1.2; release 1.1's layout passed the extra rules in run 013. DRC
-  and LVS treat the SRAMs as black boxes.
+- The kit's extra DRC rules in full and the density rules (``[decks]``), as
+  in release 1.2; release 1.1's layout passed the extra rules in run 013.
+  Run 026 ran the extra rules on this layout: the main decks and five of the
+  six parts ended without a marker, and the sixth was stopped unfinished
+  after 1 h 58 min. DRC and LVS treat the SRAMs as black boxes.
 - No scan test patterns, so no fault coverage.
 - Timing of the views in a chip netlist other than the project's harness.
