@@ -1,8 +1,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size about 115,000 cells; the ceiling is twice that
-cells = 230000
+# planned size about 115,000 cells; sign-off's size bar is 1.5 times this
+cells = 115000
 
 [limits]
 ir_drop_pct = 3.0
