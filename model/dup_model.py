@@ -21,6 +21,9 @@ DEFAULT_CONFIG = {
     "sweeps_fine": 12,
 }
 
+FLOOR_REGISTER = 4
+FLOOR_DEFAULT = 0
+
 TABLE = [((1 << 24) + 129 + 2 * i) // (2 * (129 + 2 * i)) for i in range(64)]
 
 
@@ -375,6 +378,7 @@ def latch_config(registers):
 def tof_packets(beats):
     registers = [DEFAULT_CONFIG["lambda_exp"] & 7, DEFAULT_CONFIG["sweeps_coarse"],
                  DEFAULT_CONFIG["sweeps_middle"], DEFAULT_CONFIG["sweeps_fine"]]
+    floor = FLOOR_DEFAULT
     packets = []
     errors = []
     packet = None
@@ -409,6 +413,8 @@ def tof_packets(beats):
             register = (tdata >> 24) & 15
             if register < 4:
                 registers[register] = tdata & 0xFFFF
+            elif register == FLOOR_REGISTER:
+                floor = tdata & 255
             else:
                 errors.append(position)
             if tlast and packet is not None:
@@ -420,7 +426,12 @@ def tof_packets(beats):
                 close(position, True)
 
         elif packet is not None:
-            packet["samples"].append((tdata & 0xFFFF, (tdata >> 16) & 255))
+            confidence = (tdata >> 16) & 255
+            # a sample below the floor is taken as a padded one
+            if confidence < floor:
+                packet["samples"].append((0, 0))
+            else:
+                packet["samples"].append((tdata & 0xFFFF, confidence))
             if len(packet["samples"]) == SAMPLES:
                 close(position, False)
             elif tlast:

@@ -70,7 +70,13 @@ module dup_fab_tof
       end
       BEAT_CONFIG: begin
         has_main = !discard;
-        main_kind = beat_data[27:26] == 2'b00 ? TOF_CONFIG : TOF_ERROR;
+        if (beat_data[27:26] == 2'b00) begin
+          main_kind = TOF_CONFIG;
+        end else if (beat_data[27:24] == 4'd4) begin
+          main_kind = TOF_FLOOR;
+        end else begin
+          main_kind = TOF_ERROR;
+        end
         close_after = beat_last && open && !discard;
       end
       default: begin

@@ -122,7 +122,7 @@ module dup_loader
     .word_ready(tof_word_ready),
     .word_bank(tof_word_bank),
     .word_offset(tof_word_offset),
-    .word_data(tof_word_data),
+    .word_out(tof_word_data),
     .packet_index(tof_index),
     .packet_open(tof_open),
     .packet_closed(tof_closed),

@@ -46,6 +46,7 @@ package dup_pkg;
   localparam logic [2:0] TOF_CONFIG = 3'd4;
   localparam logic [2:0] TOF_CLOSE_SHORT = 3'd5;
   localparam logic [2:0] TOF_ERROR = 3'd6;
+  localparam logic [2:0] TOF_FLOOR = 3'd7;
 
   // configuration defaults
   localparam logic signed [2:0] LAMBDA_EXP_DEFAULT = 3'sd0;

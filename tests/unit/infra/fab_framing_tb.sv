@@ -260,6 +260,9 @@ module fab_framing_tb;
       default: begin
         if (tof_discard) begin
           note("tof discarded configuration or reserved beat");
+          if (kind == 2'b10 && beat.data[27:24] == 4) begin
+            note("tof discarded floor");
+          end
           if (beat.last) begin
             tof_close();
             note("tof discard to tlast");
@@ -268,6 +271,9 @@ module fab_framing_tb;
           if (kind == 2'b10 && beat.data[27:24] < 4) begin
             tof_expected.push_back({TOF_CONFIG, beat.data});
             note(tof_open ? "tof configuration in packet" : "tof configuration outside packet");
+          end else if (kind == 2'b10 && beat.data[27:24] == 4) begin
+            tof_expected.push_back({TOF_FLOOR, beat.data});
+            note(tof_open ? "tof floor in packet" : "tof floor outside packet");
           end else begin
             tof_expected.push_back({TOF_ERROR, 32'd0});
             note(kind == 2'b10 ? "tof unknown register" : "tof reserved kind");
@@ -275,7 +281,11 @@ module fab_framing_tb;
           if (beat.last && tof_open) begin
             tof_expected.push_back({TOF_CLOSE_SHORT, 32'd0});
             tof_close();
-            note(kind == 2'b10 ? "tof tlast on configuration" : "tof tlast on reserved");
+            if (kind == 2'b10 && beat.data[27:24] == 4) begin
+              note("tof tlast on floor");
+            end else begin
+              note(kind == 2'b10 ? "tof tlast on configuration" : "tof tlast on reserved");
+            end
           end
         end
       end
@@ -337,7 +347,7 @@ module fab_framing_tb;
     end
     for (int beat = 0; beat < samples; beat++) begin
       if ($urandom_range(99) == 0) begin
-        tof_plan.push_back($urandom_range(3) == 0 ? reserved(1'b0) : configuration(4'($urandom_range(3)), 1'b0));
+        tof_plan.push_back($urandom_range(3) == 0 ? reserved(1'b0) : configuration(4'($urandom_range(4)), 1'b0));
       end
       tof_plan.push_back(sample(last && beat == samples - 1));
     end
@@ -396,6 +406,13 @@ module fab_framing_tb;
     tof_plan.push_back(configuration(4'd3, 1));
     tof_packet(index++, 0, 10, 0);
     tof_plan.push_back(configuration(4'd9, 1));
+    tof_packet(index++, 0, 10, 0);
+    tof_plan.push_back(configuration(4'd4, 0));
+    tof_plan.push_back(sample(0));
+    tof_plan.push_back(configuration(4'd4, 1));
+    tof_plan.push_back(configuration(4'd4, 0));
+    tof_packet(index++, 0, 10, 0);
+    tof_plan.push_back(configuration(4'd4, 1));
     tof_packet(index++, 0, 10, 0);
     tof_plan.push_back(reserved(0));
     tof_plan.push_back(reserved(1));
@@ -594,6 +611,7 @@ module fab_framing_tb;
     "tof long packet error", "tof stray sample dropped", "tof header closes open packet",
     "tof tlast on header", "tof configuration in packet", "tof configuration outside packet",
     "tof unknown register", "tof reserved kind", "tof tlast on configuration", "tof tlast on reserved",
+    "tof floor in packet", "tof floor outside packet", "tof tlast on floor", "tof discarded floor",
     "tof hold in packet", "tof discarded sample", "tof discarded configuration or reserved beat",
     "tof header ends discard", "tof discard to tlast", "tof entries of a cut beat dropped",
     "guide packet opened in hold", "tof packet opened in hold", "tof sample dropped in hold"

@@ -13,7 +13,7 @@ import dup_model as model  # noqa: E402
 
 GUIDE_PIXEL, GUIDE_PIXEL_LAST, GUIDE_PIXEL_SHORT, GUIDE_ERROR = 0, 1, 2, 3
 (TOF_SAMPLE, TOF_SAMPLE_LAST, TOF_SAMPLE_SHORT, TOF_HEADER, TOF_CONFIG,
- TOF_CLOSE_SHORT, TOF_ERROR) = range(7)
+ TOF_CLOSE_SHORT, TOF_ERROR, TOF_FLOOR) = range(8)
 
 SLOT_OFFSETS = 125
 EDGE_BANKS = 4
@@ -173,6 +173,8 @@ def tof_entries(beats):
         elif kind == 2:
             if (tdata >> 24) & 15 < 4:
                 entries.append((TOF_CONFIG, tdata))
+            elif (tdata >> 24) & 15 == model.FLOOR_REGISTER:
+                entries.append((TOF_FLOOR, tdata))
             else:
                 entries.append((TOF_ERROR, 0))
             if tlast and count is not None:
@@ -275,6 +277,43 @@ def case_tof_errors(rng):
     return guide, tof
 
 
+def floor_samples(rng, count, confidences):
+    return [((rng.randrange(64) << 24) | (rng.choice(confidences) << 16) | rng.randrange(1 << 16), 0)
+            for _ in range(count)]
+
+
+def case_floor(rng):
+    guide = []
+    tof = []
+    near = (0, 1, 2, 99, 100, 101, 253, 254, 255)
+    # the first tile writes no floor, so a reset that restarts the streams
+    # shows whether the floor went back to 0
+    guide += guide_beats(140, picture(rng))
+    tof += [header(140)] + floor_samples(rng, model.SAMPLES - 1, near) + [sample_beat(rng, tlast=True)]
+
+    # each floor at the ends of the range, with bits 15:8 set in some
+    for number, value in enumerate((1, 255, 254, 0x0100, 0xAB64, 0)):
+        index = 141 + number
+        guide += guide_beats(index, picture(rng))
+        tof += [config(model.FLOOR_REGISTER, value), header(index)]
+        tof += floor_samples(rng, model.SAMPLES - 1, near) + [sample_beat(rng, tlast=True)]
+
+    # inside a packet after half the samples, between register 0 beats
+    guide += guide_beats(147, picture(rng))
+    tof += [config(0, 1), config(model.FLOOR_REGISTER, 0x20), header(147)]
+    tof += floor_samples(rng, 80, near)
+    tof += [config(0, 3), config(model.FLOOR_REGISTER, 100), config(0, 6), config(model.FLOOR_REGISTER, 0x3C)]
+    tof += floor_samples(rng, 79, near) + [sample_beat(rng, tlast=True)]
+
+    # with tlast it closes the packet short and holds for the next tile
+    guide += guide_beats(148, picture(rng))
+    tof += [header(148)] + floor_samples(rng, 40, near) + [config(model.FLOOR_REGISTER, 200, tlast=True)]
+    guide += guide_beats(149, picture(rng))
+    tof += [config(model.FLOOR_REGISTER, 0, tlast=True), config(model.FLOOR_REGISTER, 201, tlast=True)]
+    tof += [header(149)] + floor_samples(rng, model.SAMPLES, (0, 200, 201, 202, 255))
+    return guide, tof
+
+
 def case_header_tlast(rng):
     # a header with tlast that closes an open packet and its own
     guide = guide_beats(130, picture(rng)) + guide_beats(131, picture(rng))
@@ -338,6 +377,7 @@ CASES = {
     "tof_errors": case_tof_errors,
     "mismatch": case_mismatch,
     "header_tlast": case_header_tlast,
+    "floor": case_floor,
     "saturation": case_saturation,
     "guide_saturation": case_guide_saturation,
 }

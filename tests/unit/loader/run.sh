@@ -36,6 +36,7 @@ generate vectors_a 1 tiles,configuration,short_guide,long_guide,tof_errors,misma
 generate vectors_b 2 mismatch,tof_errors,short_guide,configuration,tiles,long_guide
 generate vectors_guide_saturation 3 guide_saturation
 generate vectors_header_tlast 4 header_tlast
+generate vectors_floor 5 floor,configuration,tof_errors,floor
 
 # testbench
 rm -rf "$build/obj"
@@ -80,6 +81,10 @@ run random_ready pass +vectors="$build/vectors_b" +seed=5 +verilator+seed+5 +gui
 run reset_mid_tile pass +vectors="$build/vectors_a" +seed=8 +verilator+seed+8 +guide_rate=100 +tof_rate=100 +ready_mode=0 +reset_at=61111
 run reset_mid_write pass +vectors="$build/vectors_b" +seed=9 +verilator+seed+9 +guide_rate=65 +tof_rate=30 +ready_mode=1 +reset_at=30011
 run guide_saturation pass +vectors="$build/vectors_guide_saturation" +seed=6 +verilator+seed+6 +guide_rate=80 +tof_rate=50 +ready_mode=2
+
+run floor_full_rate pass +vectors="$build/vectors_floor" +seed=10 +verilator+seed+10 +guide_rate=100 +tof_rate=100 +ready_mode=0 +hand_over_delay=0
+run floor_gaps pass +vectors="$build/vectors_floor" +seed=11 +verilator+seed+11 +guide_rate=60 +tof_rate=40 +ready_mode=1
+run floor_reset pass +vectors="$build/vectors_floor" +seed=12 +verilator+seed+12 +guide_rate=100 +tof_rate=100 +ready_mode=0 +reset_at=14011
 
 run header_tlast pass +vectors="$build/vectors_header_tlast" +seed=7 +verilator+seed+7 +guide_rate=70 +tof_rate=50 +ready_mode=1
 
