@@ -71,8 +71,15 @@ def reciprocal(D):
 
 
 def quotient(N, D):
+    """N / D rounded to nearest, ties up, and saturated.
+
+    The truncated N R lies within 0.14 below and 0.03 above N / D, so the
+    rounded quotient is q or q + 1, decided by the remainder N - q D.
+    """
     p, R = reciprocal(D)
-    q = (N * R + (1 << (19 + p))) >> (20 + p)
+    q = (N * R) >> (20 + p)
+    if 2 * (N - q * D) >= D:
+        q += 1
     return min(q, DEPTH_MAX)
 
 
@@ -218,15 +225,17 @@ def half_sweep_plan(codes, conf, depth, width, height, lambda_exp, colour):
                      if weight]
             p, R = reciprocal(D)
             plan.append((index, conf[index] * depth[index], pairs, R,
-                         1 << (19 + p), 20 + p))
+                         20 + p, D))
     return plan
 
 
 def half_sweep(depths, plan):
-    for index, numerator, pairs, R, rounding, shift in plan:
+    for index, numerator, pairs, R, shift, D in plan:
         for neighbour, weight in pairs:
             numerator += weight * depths[neighbour]
-        q = (numerator * R + rounding) >> shift
+        q = (numerator * R) >> shift
+        if 2 * (numerator - q * D) >= D:
+            q += 1
         depths[index] = q if q < DEPTH_MAX else DEPTH_MAX
 
 

@@ -21,6 +21,9 @@ module dup_lane
   localparam int CODE_DELAY = LANE_WEIGHT_LEAD - 1;
   localparam int WRITE_DELAY = LANE_WEIGHT_LEAD + LANE_DEPTH_STAGES - 3;
   localparam int EXPONENT_DELAY = 2;
+  localparam int DENOMINATOR_DELAY = 7;
+  localparam int NUMERATOR_DELAY = 3;
+  localparam int REMAINDER_BITS = 16;
   localparam int SUM_WIDTH = NUMERATOR_BITS;
 
   // weight operands
@@ -211,14 +214,43 @@ module dup_lane
     overflow <= shifted[30:17] != '0;
   end
 
-  // round half up, saturate
-  // A scaled value of all ones rounds to 65,536, so it saturates as well.
-  logic [15:0] rounded;
-
-  assign rounded = scaled[16:1] + 16'(scaled[0]);
+  // N and D beside the quotient
+  logic [TERM_BITS-1:0]        denominator_delay [DENOMINATOR_DELAY];
+  logic [REMAINDER_BITS-2:0]   numerator_delay [NUMERATOR_DELAY];
 
   always_ff @(posedge clk) begin
-    result <= (overflow || scaled == '1) ? 16'hffff : rounded;
+    denominator_delay[0] <= denominator;
+    for (int s = 1; s < DENOMINATOR_DELAY; s++) begin
+      denominator_delay[s] <= denominator_delay[s-1];
+    end
+    numerator_delay[0] <= numerator[REMAINDER_BITS-2:0];
+    for (int s = 1; s < NUMERATOR_DELAY; s++) begin
+      numerator_delay[s] <= numerator_delay[s-1];
+    end
+  end
+
+  // Round to nearest, ties up, and saturate. The truncated quotient s lies
+  // within 0.14 below and 0.03 above N / D, so the rounded quotient is s or
+  // s + 1, and it is s + 1 when 2 (N - s D) - D is not negative. That value
+  // lies within 1.3 D of zero, so its low 16 bits decide.
+  logic [15:0]               truncated;
+  logic [TERM_BITS-1:0]      stage_denominator;
+  logic [REMAINDER_BITS-1:0] remainder;
+  logic                      round_up;
+
+  assign truncated = scaled[16:1];
+  assign stage_denominator = denominator_delay[DENOMINATOR_DELAY-1];
+  assign remainder = {numerator_delay[NUMERATOR_DELAY-1], 1'b0}
+                     - {(REMAINDER_BITS-1)'(truncated * stage_denominator), 1'b0}
+                     - REMAINDER_BITS'(stage_denominator);
+  assign round_up = !remainder[REMAINDER_BITS-1];
+
+  always_ff @(posedge clk) begin
+    if (overflow || (round_up && truncated == '1)) begin
+      result <= 16'hffff;
+    end else begin
+      result <= truncated + 16'(round_up);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
