@@ -7,22 +7,12 @@ RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/dup/base
 STAMPS := $(DUP_BUILD)/stamps
 RTL := rtl/dup_pkg.sv $(filter-out rtl/dup_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-# The released layout, which the views, the checks and sign-off read: the
-# change made on the base in metal alone (eco), or the base itself (base).
-VARIANT ?= eco
-ifeq ($(VARIANT),base)
+# the released layout, which the views, the checks and sign-off read
 LAYOUT_BUILD = $(DUP_BUILD)
 LAYOUT_RESULTS = $(RESULTS)
 LAYOUT_STAGE = 5_route
 LAYOUT_ROUTED = $(DUP_BUILD)/route.def
 SIGNOFF_CONFIG = signoff/dup.toml
-else
-LAYOUT_BUILD = $(DUP_BUILD)/eco
-LAYOUT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dup/eco
-LAYOUT_STAGE = 6_final
-LAYOUT_ROUTED = $(LAYOUT_BUILD)/final.def
-SIGNOFF_CONFIG = signoff/dup_eco.toml
-endif
 
 include tools/flow.mk
 
@@ -113,9 +103,7 @@ $(foreach stage,synth floorplan place cts grt route final,$(eval $(STAMPS)/$(sta
 gds: $(DUP_BUILD)/dup.gds
 
 # the GDS of the released layout
-# the released layout's GDS; for the change also the patched copy of the
-# sources and its synthesis, which the change's sign-off configuration reads
-layout-gds: $(LAYOUT_BUILD)/dup.gds $(if $(filter base,$(VARIANT)),,$(DUP_BUILD)/eco/src/applied $(DUP_BUILD)/eco/synth.v)
+layout-gds: $(LAYOUT_BUILD)/dup.gds
 $(DUP_BUILD)/dup.gds: $(DUP_BUILD)/final.def
 	$(FLOW) do-gds
 	python3 scripts/check_top_metal.py $(RESULTS)/6_final.gds
@@ -139,15 +127,14 @@ check-floorplan: $(DUP_BUILD)/place.def
 
 clock-report: $(LAYOUT_ROUTED)
 	status=0; for corner in slow fast; do \
-		$(FLOW) run FLOW_VARIANT=$(VARIANT) RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl REPORT_STAGE=$(LAYOUT_STAGE) CORNERS=$$corner \
+		$(FLOW) run FLOW_VARIANT=base RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl REPORT_STAGE=$(LAYOUT_STAGE) CORNERS=$$corner \
 			RUN_LOG_NAME_STEM=clock_tree_$$corner > $(DUP_BUILD)/clock_tree_$$corner.log || status=1; \
 		grep -E "^(clock|  |FAIL)" $(DUP_BUILD)/clock_tree_$$corner.log; \
 	done; exit $$status
 
 flow-checks: $(LAYOUT_ROUTED)
 	status=0; \
-	$(FLOW) run FLOW_VARIANT=$(VARIANT) RUN_SCRIPT=$(CURDIR)/scripts/check_route.tcl CHECK_STAGE=$(LAYOUT_STAGE) \
-		$(if $(filter base,$(VARIANT)),,ROUTER_REPORT=eco_route_drc.rpt) \
+	$(FLOW) run FLOW_VARIANT=base RUN_SCRIPT=$(CURDIR)/scripts/check_route.tcl CHECK_STAGE=$(LAYOUT_STAGE) \
 		PENDING=$(CURDIR)/signoff/pending \
 		RUN_LOG_NAME_STEM=check_route > $(DUP_BUILD)/check_route.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|open|  |utilisation|antenna|setup|hold|flow checks|Error)" $(DUP_BUILD)/check_route.log; \
@@ -173,10 +160,10 @@ so-timing: $(LAYOUT_BUILD)/final.def
 
 # spare cells by kind, their distance to the logic and a map of the groups;
 # for the change, the spares that it uses are drawn in red
-spare-map: $(LAYOUT_BUILD)/final.def scripts/spare_map.py $(if $(filter base,$(VARIANT)),,$(DUP_BUILD)/final.def)
+spare-map: $(LAYOUT_BUILD)/final.def scripts/spare_map.py
 	python3 scripts/spare_map.py $(LAYOUT_BUILD)/final.def --out $(LAYOUT_BUILD)/spares.png \
 		$(foreach lef,$(filter-out %sg13g2_stdcell.lef,$(LEFS)),--lef $(lef)) \
-		$(if $(filter base,$(VARIANT)),,--base $(DUP_BUILD)/final.def) | tee $(LAYOUT_BUILD)/spares.txt
+		| tee $(LAYOUT_BUILD)/spares.txt
 
 picture: $(LAYOUT_BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen DEF_IN=$(LAYOUT_BUILD)/final.def IMAGE_OUT=$(LAYOUT_BUILD)/final.png openroad -exit -no_splash flow/picture.tcl
@@ -195,5 +182,4 @@ clean:
 -include test.mk
 -include handoff.mk
 -include harness.mk
--include eco.mk
--include eco_layout.mk
+-include floor.mk

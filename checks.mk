@@ -5,11 +5,7 @@ CHECKS_BUILD ?= $(CURDIR)/build/checks
 # The latest layout of the flow, the placed one until a routed one exists,
 # chosen once so that a flow run during the checks cannot change the choice.
 ifndef CHECK_DEF
-ifeq ($(VARIANT),base)
 CHECK_DEF := $(lastword $(DUP_BUILD)/place.def $(wildcard $(DUP_BUILD)/cts.def $(DUP_BUILD)/route.def $(DUP_BUILD)/final.def))
-else
-CHECK_DEF := $(LAYOUT_BUILD)/final.def
-endif
 endif
 ifndef CHECK_SPEF
 CHECK_SPEF := $(if $(filter %/final.def,$(CHECK_DEF)),$(wildcard $(LAYOUT_RESULTS)/6_final.spef))

@@ -176,7 +176,6 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory
 # --release for the release bars, --record to renew runs/signoff.csv
 SIGNOFF_FLAGS =
 SIGNOFF_LOG = $(DUP_BUILD)/signoff.log
-SIGNOFF_RTL_DIR = $(if $(filter base,$(VARIANT)),rtl,$(ECO_SRC)/rtl)
 
 signoff:
 	@rm -f $(STAMPS)/* $(SIGNOFF_LOG)
@@ -194,19 +193,16 @@ signoff:
 	step view-files $(SIGNOFF_MAKE) view-files; \
 	step sign-off verdict; \
 	for check in scan-shift idle-power ir-chip-feed flow-checks clock-report check-floorplan antenna-strict; do step $$check $(SIGNOFF_MAKE) $$check; done; \
-	step xcheck $(SIGNOFF_MAKE) -f tools/xcheck.mk xcheck XCHECK_RTL_DIR=$(SIGNOFF_RTL_DIR); \
+	step xcheck $(SIGNOFF_MAKE) -f tools/xcheck.mk xcheck XCHECK_RTL_DIR=rtl; \
 	step latency python3 tests/latency/latency.py; \
 	step equivalence $(SIGNOFF_MAKE) equivalence; \
 	step views $(SIGNOFF_MAKE) views; \
 	step views-selftest $(SIGNOFF_MAKE) views-selftest; \
 	step harness $(SIGNOFF_MAKE) harness; \
 	step harness-selftest $(SIGNOFF_MAKE) harness-selftest; \
-	if [ $(VARIANT) != base ]; then \
-		step floor-rtl $(SIGNOFF_MAKE) eco-bench; \
-		step floor-base-rtl $(SIGNOFF_MAKE) eco-bench-base; \
-		step floor-units $(SIGNOFF_MAKE) eco-units; \
-		step floor-netlist $(SIGNOFF_MAKE) eco-bench-netlist; \
-	fi; \
+	step floor-rtl $(SIGNOFF_MAKE) floor-bench; \
+	step floor-probe $(SIGNOFF_MAKE) floor-probe; \
+	step floor-netlist $(SIGNOFF_MAKE) floor-netlist; \
 	[ -s $(SIGNOFF_LOG) ] && echo "signoff: $$(tail -1 $(SIGNOFF_LOG))"; \
 	printf '  %s\n' "$${summary[@]}"; \
 	exit $$failed

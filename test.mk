@@ -17,30 +17,22 @@ test-units:
 	$(MAKE) -C tests/unit/infra BUILD=$(TEST_BUILD)/infra
 	python3 tests/latency/latency.py --build $(TEST_BUILD)/latency
 
-# the confidence floor on the patched copy: model, unit benches and floor runs
+# the confidence floor's runs, which the locked bench does not send
 test-floor:
-	$(MAKE) --no-print-directory eco-units
-	$(MAKE) --no-print-directory eco-bench
+	$(MAKE) --no-print-directory floor-bench
+	$(MAKE) --no-print-directory floor-probe
 
-# The released RTL is the patched copy. Mutants join once the bench passes;
-# coverage joins at RTL freeze.
 test-bench:
-	$(MAKE) --no-print-directory eco-source
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/test/signoff
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/test/signoff
 
-# The base through detailed routing with its checks, then the change on the
-# base's final layout with the same checks. The base's scan simulation is
-# held to the routed layout of this run, because a kept build folder can hold
-# the final layout of an earlier one.
+# The flow through detailed routing with its checks. The scan simulation and
+# the floor runs are held to the routed layout of this run, because a kept
+# build folder can hold the final layout of an earlier one.
 test-flow:
-	$(MAKE) --no-print-directory ci-flow VARIANT=base
-	$(MAKE) --no-print-directory equivalence VARIANT=base
-	$(MAKE) --no-print-directory scan-shift VARIANT=base CHECK_DEF=$(DUP_BUILD)/route.def
-	$(MAKE) --no-print-directory eco-layout
-	$(MAKE) --no-print-directory flow-checks
+	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equivalence
-	$(MAKE) --no-print-directory scan-shift
-	$(MAKE) --no-print-directory eco-bench-netlist
+	$(MAKE) --no-print-directory scan-shift CHECK_DEF=$(DUP_BUILD)/route.def
+	$(MAKE) --no-print-directory floor-netlist
 
 # the views of the routed layout, and each read-back check failing on a spoiled copy
 test-views: test-flow

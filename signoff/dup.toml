@@ -6,6 +6,19 @@ synth = "build/dup/synth.v"
 def = "build/dup/final.def"
 gds = "build/dup/dup.gds"
 
+# hand-off views, committed from the signed-off layout by make views-commit
+[[rebuilt]]
+committed = "views/dup.lef"
+built = "build/dup/views/dup.lef"
+
+[[rebuilt]]
+committed = "views/dup_slow_1p08V_125C.lib"
+built = "build/dup/views/dup_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/dup_fast_1p32V_m40C.lib"
+built = "build/dup/views/dup_fast_1p32V_m40C.lib"
+
 # crossing buffer words
 [[retimed]]
 registers = ["u_crossing.*memory*"]
