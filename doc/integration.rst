@@ -359,13 +359,16 @@ tile (47.7 us) that the specification allows.
      - 3.3%
    * - depth out
      - 897
-     - 18.6 M beats/s
+     - 18.6 M beats/s on average
      - 19%
 
 The DMA must therefore sustain at least 53.0 M guide beats/s, one beat in
-every 1.89 ``fab_clk`` cycles, averaged over each tile. It may deliver faster,
-up to one beat a cycle, and the consumer must accept depth beats at the rate
-in the table.
+every 1.89 ``fab_clk`` cycles, averaged over each tile, and at that rate the
+guide sets the tile time. It may deliver faster, up to one beat a cycle, and
+while ``depth_tvalid`` is high the consumer must be ready in at least one of
+every three ``fab_clk`` cycles. The next tile's fine level waits until the
+drain has read this tile's depth, so a slower or burstier consumer lengthens
+every tile.
 
 Test
 ====

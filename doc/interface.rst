@@ -160,9 +160,10 @@ a beat with ``tlast``, whichever comes first.
 - A header that arrives while a packet is open ends that packet as short, and
   opens the next one.
 - Samples that arrive with no packet open are discarded. After a packet has
-  ended, whether complete or short, the first run of such samples before the
-  next header counts one ToF error (a long packet). A sample with no packet
-  open before any header was seen counts one ToF error for each beat.
+  ended, whether complete or short, all such samples before the next header
+  count one ToF error together (a long packet), whatever beats lie among them.
+  A sample with no packet open before any header was seen counts one ToF error
+  for each beat.
 - ``tlast`` ends an open packet on any beat, also on a header (which then
   opens and closes a packet with no samples), a configuration beat, a reserved
   beat or a beat with an unknown register. A configuration beat with ``tlast``
@@ -189,8 +190,8 @@ slot carry different indices, the one with the older index is discarded and
 its stream continues with its next packet. Index a is older than b when
 (b - a) mod 256 is between 1 and 127; when the difference is 128 the guide
 packet is discarded. Each discarded packet is counted. While one stream waits
-for its partner, its ``tready`` falls once the input buffer is full; no stream
-is stalled by an error.
+for its partner, its ``tready`` falls once the input buffer is full. No error
+stops a stream, but a stream can wait while a short packet is padded.
 
 Depth stream
 ============
@@ -218,14 +219,16 @@ The status packet is one beat with ``tuser`` and ``tlast`` high.
    * - 31:24
      - packets discarded by tile pairing, saturating at 255
 
-A stream whose packet has ended takes no further beat until that packet is
-paired or discarded. An error is therefore counted in the status of the first
-solved tile whose packet on the same stream ends with or after the beat that
-shows the error, so the extra beats of a long packet count with the next tile.
-A discarded packet is counted in the status of the next tile that is paired.
-The empty packet of a ToF header with ``tlast`` that closes an open packet
-counts its short error with its own tile. Events after the last solved tile of
-a stream are reported with the next one.
+A stream whose packet has ended frames no further beat until that packet is
+paired or discarded, although its port takes up to 20 more beats into the
+input buffer. An error is therefore counted in the status of the first solved
+tile whose packet on the same stream ends with or after the beat that shows
+the error, so the extra beats of a long packet count with the next tile. A
+discarded packet is counted in the status of the next tile that is paired.
+The short error of a packet that a ToF header closes counts with the tile of
+that packet, and the empty packet of a header with ``tlast`` counts its own
+short error with its own tile. Events after the last solved tile of a stream
+are reported with the next one.
 
 Tiles are delivered in the order in which they were paired. ``depth_tvalid``
 may fall between beats, and ``depth_tdata``, ``tlast`` and ``tuser`` hold while
@@ -252,8 +255,13 @@ during a reset.
      - The solver side is reset at once. The stream side sees the reset
        through a synchroniser and, on ``fab_clk`` edges only, drops every
        ``tready`` and ``depth_tvalid`` within 4 ``fab_clk`` cycles of the
-       assertion, empties the crossing buffers and abandons the tile in
-       flight. Its framing state is kept.
+       assertion and empties the crossing buffers. Its framing state is kept.
+       Every tile not yet delivered and every ended packet that waits for its
+       partner is abandoned without counting a discard, and the error and
+       discard counts not yet reported are cleared. Beats accepted after the
+       assertion and before ``tready`` falls are abandoned as well. A packet
+       that they open is interrupted, and a configuration beat among them is
+       not applied.
 
 After either reset the stream side raises ``tready`` only once the solver side
 is out of reset, within 16 ``fab_clk`` cycles of the later release. No port
@@ -264,7 +272,9 @@ without ``tlast``. After a reset of ``core_rst_n`` alone, the rest of an input
 packet that the reset interrupted is accepted and discarded, so that its later
 beats are not taken as a new tile. Those beats have no effect: they are not
 counted as errors, and a configuration beat among them is not applied. The
-configuration registers return to their defaults on either reset.
+rest ends where the packet would have ended, and the beats after it are framed
+as after that packet. The configuration registers return to their defaults on
+either reset.
 
 Scan
 ====

@@ -249,19 +249,19 @@ is accepted (section Confidence floor).
      - range
      - default
    * - 0
-     - lambda exponent e, bits 2:0, two's complement
+     - lambda exponent e, bits 2:0, two's complement (15:3 ignored)
      - -4 to 3
      - 0
    * - 1
-     - coarse sweeps S_c, bits 5:0
+     - coarse sweeps S_c, bits 5:0 (15:6 ignored)
      - 1 to 63 (0 is read as 1)
      - 32
    * - 2
-     - middle sweeps S_m, bits 5:0
+     - middle sweeps S_m, bits 5:0 (15:6 ignored)
      - 1 to 63 (0 is read as 1)
      - 24
    * - 3
-     - fine sweeps S_f, bits 5:0
+     - fine sweeps S_f, bits 5:0 (15:6 ignored)
      - 1 to 63 (0 is read as 1)
      - 12
    * - 4
@@ -393,8 +393,9 @@ Tile time
 ---------
 
 With 16 lanes and the default sweeps a tile takes at most 7,400 core cycles
-between consecutive status packets in a sustained stream. The guide input
-alone takes 2,560 fab_clk cycles (3,968 core cycles) a tile.
+between consecutive status packets in a sustained stream (both inputs offering
+a beat in every ``fab_clk`` cycle and the consumer always ready). The guide
+input alone takes 2,560 fab_clk cycles (3,968 core cycles) a tile.
 
 Idle power
 ----------
