@@ -180,19 +180,26 @@ by powers of two, also for negative E.
    * - reciprocal
      - R = (R0 F) >> 20
      - 20 bits, about 2^20 / (M / 2^23)
+   * - truncated quotient
+     - s = (N R) >> (20 + p)
+     - 16 bits, larger values saturate
    * - quotient
-     - q = (N R + 2^(19 + p)) >> (20 + p)
+     - q = s + 1 when 2 (N - s D) >= D, else q = s
      - 17 bits before saturation
 
 TABLE[i] is 2^23 / (129 + 2i) rounded to nearest, the reciprocal of the middle
 of the i-th of 64 intervals of the normalised denominator. F applies one Newton
-step and its second-order term, (1 + e + e^2) with e = 1 - m r0, so the
-reciprocal is low by about e^3 (below 6e-8) plus its truncation (below 2^-19).
-A flat region, in which every neighbour and sample holds one depth d, therefore
-keeps d exactly for every D from 1 to 8,447 and every d from 0 to 65,535: the
-relative error of R moves the quotient by less than 0.13 LSB, and the
-quotient rounds back to d. The quotient rounds to nearest with ties up on N R,
-so it can differ from the exact rounding of N / D in the last bit near a tie.
+step and its second-order term, (1 + e + e^2) with e = 1 - m r0, so the error
+left is about e^3 (below 6e-8) and the truncations. For every D from 1 to
+8,447, R D / 2^(20 + p) lies between 1 - 2.0e-6 and 1 + 3.3e-7.
+
+For N / D up to 65,535, N R / 2^(20 + p) therefore lies less than 0.13 below
+and 0.03 above N / D, so N / D rounded to nearest, ties up, is s or s + 1, and
+the remainder test chooses between them. The new depth is thus exactly
+min(floor((2N + D) / 2D), 65,535) for every N and D. A flat region, in which every
+neighbour and sample holds one depth d, keeps d. The lane forms 2 (N - s D) - D
+modulo 2^16 in its rounding stage and adds one when the result is not
+negative. This is exact because the value lies within 1.3 D of zero.
 
 Schedule
 ========

@@ -87,6 +87,43 @@ def test_quotient_saturates():
     assert model.quotient((1 << 30) - 1, 1) == 65535
 
 
+def rounded_quotient(N, D):
+    return min((2 * N + D) // (2 * D), model.DEPTH_MAX)
+
+
+@pytest.mark.parametrize("N, D, expected", [
+    (3, 2, 2),
+    (7, 2, 4),
+    (32, 64, 1),
+])
+def test_quotient_ties_round_up(N, D, expected):
+    assert model.quotient(N, D) == expected
+
+
+@pytest.mark.parametrize("N, D, expected", [
+    (1200011, 20, 60001),
+    (2081636, 1039, 2003),
+])
+def test_quotient_next_to_half(N, D, expected):
+    assert model.quotient(N, D) == expected
+
+
+def test_quotient_ties_every_denominator():
+    generator = random.Random(25)
+    for D in range(1, 8448):
+        numerators = [generator.randrange(65535 * D + 1) for _ in range(4)]
+
+        # exact ties where D is even, and the nearest N either side of each half
+        for k in (0, 1, generator.randrange(65535), 65534):
+            for offset in (-2, -1, 0, 1, 2):
+                twice = (2 * k + 1) * D + offset
+                if twice % 2 == 0:
+                    numerators.append(twice // 2)
+
+        for N in numerators:
+            assert model.quotient(N, D) == rounded_quotient(N, D), (N, D)
+
+
 def test_isolated_sample_full_depth():
     assert model.update_pixel([15] * 4, [0] * 4, 128, 65535, 0) == (True, 65535)
 
@@ -137,6 +174,42 @@ def test_solver_matches_pixel_update():
                             model.neighbour_codes(codes, width, height, x, y),
                             neighbours, conf[index], depth[index], lambda_exp)
                         if write:
+                            expected[index] = result
+                plan = model.half_sweep_plan(codes, conf, depth, width, height,
+                                             lambda_exp, colour)
+                model.half_sweep(depths, plan)
+                assert depths == expected, (level, lambda_exp, colour)
+
+
+def test_half_sweep_rounds_to_nearest():
+    # strong edges of equal weight make many exact ties
+    generator = random.Random(26)
+    for level in model.LEVELS:
+        width = model.LEVEL_WIDTH[level]
+        height = model.LEVEL_HEIGHT[level]
+        codes = {name: [generator.choice([0, 0, 1, 2, 15]) for _ in range(width * height)]
+                 for name in ("R", "D")}
+        samples = [(generator.randrange(65536), generator.choice([0, 0, 0, 1, 128]))
+                   for _ in range(model.SAMPLES)]
+        conf, depth = model.level_samples(samples, level)
+        for lambda_exp in (-4, 0, 3):
+            for colour in (0, 1):
+                depths = [generator.randrange(65536) for _ in range(width * height)]
+                expected = list(depths)
+                for y in range(height):
+                    for x in range((y + colour) % 2, width, 2):
+                        index = y * width + x
+                        pixel_codes = model.neighbour_codes(codes, width, height, x, y)
+                        neighbours = [65535 if n is None else depths[n]
+                                      for n in model.neighbour_indices(width, height, x, y)]
+                        terms = [model.term(code, lambda_exp) for code in pixel_codes]
+                        D = conf[index] + sum(terms)
+                        N = conf[index] * depth[index] + sum(t * d for t, d in zip(terms, neighbours))
+                        write, result = model.update_pixel(pixel_codes, neighbours, conf[index],
+                                                           depth[index], lambda_exp)
+                        assert write == (D > 0)
+                        if write:
+                            assert result == rounded_quotient(N, D), (level, index, N, D)
                             expected[index] = result
                 plan = model.half_sweep_plan(codes, conf, depth, width, height,
                                              lambda_exp, colour)

@@ -2,6 +2,7 @@
 """Operand and result vectors for the update lane testbench, from the reference model."""
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -12,6 +13,8 @@ import dup_model  # noqa: E402
 
 DENOMINATOR_MAX = 8447
 FLAT_DEPTHS = (1, 8000, 20000, 65535)
+NEAR_HALF = ((3, 2), (7, 2), (32, 64), (1200011, 20), (2081636, 1039))
+BENCH_PIXELS = 32768
 
 
 class Pixel:
@@ -176,6 +179,123 @@ def corner_pixels(rng):
     return pixels
 
 
+def rounded_quotient(numerator, denominator):
+    return min((2 * numerator + denominator) // (2 * denominator), dup_model.DEPTH_MAX)
+
+
+def term_encoding(rng, denominator):
+    """A random (lambda_exp, codes, conf) for the denominator that uses the terms, or None."""
+    for _ in range(64):
+        lambda_exp = rng.randrange(-4, 4)
+        conf = rng.choice((0, 0, rng.randrange(min(255, denominator) + 1)))
+        rest = denominator - conf
+        terms = [1 << s for s in range(14) if rest >> s & 1]
+        while len(terms) <= 4 and terms and terms[-1] > 1 << (8 + lambda_exp):
+            terms[-1:] = [terms[-1] >> 1] * 2
+            terms.sort()
+        if len(terms) > 4:
+            continue
+
+        # halve terms into free positions, so that odd numerators fit
+        while len(terms) < 4 and max(terms, default=1) > 1 and rng.random() < 0.8:
+            terms[-1:] = [terms[-1] >> 1] * 2
+            terms.sort()
+
+        codes = [8 + lambda_exp - t.bit_length() + 1 for t in terms] + [15] * (4 - len(terms))
+        rng.shuffle(codes)
+        return lambda_exp, codes, conf
+    return None
+
+
+def quotient_pixel(rng, lambda_exp, codes, conf, numerator):
+    """A pixel with this numerator, or None.
+
+    Every depth starts at N // D. The sample depth takes the part of the rest
+    that the smallest term cannot, and the terms take what is left, the largest
+    first. A rest that does not fit is added to c z, beyond any sample.
+    """
+    terms = [dup_model.term(code, lambda_exp) for code in codes]
+    denominator = conf + sum(terms)
+    base = numerator // denominator
+    neighbours = [base if weight else rng.randrange(65536) for weight in terms]
+    z = base
+    rest = numerator - base * denominator
+
+    smallest = min((t for t in terms if t), default=0)
+    if conf and smallest:
+        common = math.gcd(conf, smallest)
+        if rest % common == 0:
+            modulus = smallest // common
+            step = rest // common * pow(conf // common, -1, modulus) % modulus
+            if z + step > dup_model.DEPTH_MAX:
+                step -= modulus
+            if 0 <= z + step <= dup_model.DEPTH_MAX:
+                z += step
+                rest -= conf * step
+
+    for weight, position in sorted(((t, n) for n, t in enumerate(terms) if t), reverse=True):
+        step = max(-base, min(dup_model.DEPTH_MAX - base, rest // weight))
+        neighbours[position] += step
+        rest -= step * weight
+
+    if rest == 0:
+        return Pixel(lambda_exp, codes, conf, neighbours, conf * z, z)
+    if conf == 0 or not 0 <= conf * z + rest < 1 << 24:
+        return None
+    return Pixel(lambda_exp, codes, conf, neighbours, conf * z + rest)
+
+
+def check_quotient(pixel, numerator, denominator):
+    terms = [dup_model.term(code, pixel.lambda_exp) for code in pixel.codes]
+    assert pixel.conf + sum(terms) == denominator
+    assert pixel.conf_depth + sum(t * d for t, d in zip(terms, pixel.neighbours)) == numerator
+    write, result = pixel.expected()
+    if not write or result != rounded_quotient(numerator, denominator):
+        raise SystemExit("model gives %d for %d / %d" % (result, numerator, denominator))
+
+
+def near_half_pixels(rng, choices):
+    pixels = []
+
+    # directed quotients at and next to a half
+    for numerator, denominator in NEAR_HALF:
+        encodings = list(choices[denominator])
+        encodings += [term_encoding(rng, denominator) for _ in range(32)]
+        fitted = []
+        for encoding in encodings:
+            if encoding is None:
+                continue
+            pixel = quotient_pixel(rng, *encoding, numerator)
+            if pixel is not None:
+                check_quotient(pixel, numerator, denominator)
+                fitted.append(pixel)
+        if not any(pixel.z is not None for pixel in fitted):
+            raise SystemExit("no sample operands give %d / %d" % (numerator, denominator))
+        pixels.extend(fitted)
+
+    # every denominator: an exact tie where D is even, else the nearest N either side
+    # D = 5,632, 6,656 and 7,168 are made only of terms of 512 or more, so no
+    # numerator at or next to a half fits them, and they are left out.
+    left_out = []
+    for denominator in sorted(choices):
+        if denominator == 0:
+            continue
+        offsets = (-2, 0, 0, 2) if denominator % 2 == 0 else (-1, 1)
+        for attempt in range(64):
+            numerator = ((2 * rng.randrange(65535) + 1) * denominator + rng.choice(offsets)) // 2
+            encoding = term_encoding(rng, denominator) if attempt < 48 else None
+            encoding = encoding or rng.choice(choices[denominator])
+            pixel = quotient_pixel(rng, *encoding, numerator)
+            if pixel is not None:
+                check_quotient(pixel, numerator, denominator)
+                pixels.append(pixel)
+                break
+        else:
+            left_out.append(denominator)
+
+    return pixels, left_out
+
+
 def random_pixels(rng, count):
     pixels = []
     for _ in range(count):
@@ -209,7 +329,10 @@ def main():
         pixel.gap = rng.choice((0, 0, 1, 2, 3, 7))
     for index in range(0, len(resets), 20):
         resets[index].reset = 1
-    pixels = sweep + corners + stalls + resets + tail
+    near_half, left_out = near_half_pixels(rng, choices)
+    pixels = sweep + corners + near_half + stalls + resets + tail
+    if len(pixels) > BENCH_PIXELS:
+        raise SystemExit("%d pixels, the testbench reads at most %d" % (len(pixels), BENCH_PIXELS))
 
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "lane.hex"), "w") as handle:
@@ -224,6 +347,8 @@ def main():
     denominators = {p.conf + sum(dup_model.term(k, p.lambda_exp) for k in p.codes) for p in pixels}
     print("pixels %d, denominators %d of %d reachable (%d of 1 to %d cannot occur)" % (
         len(pixels), len(denominators - {0}), len(choices), len(missing), DENOMINATOR_MAX))
+    print("at or next to a half: %d pixels, no operands for D = %s" % (
+        len(near_half), ", ".join(str(d) for d in left_out)))
 
 
 if __name__ == "__main__":
