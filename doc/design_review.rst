@@ -147,24 +147,25 @@ covers it.
        patched RTL kept 16 flip-flops that the base lacks.
      - high
      - Register 4 crosses as the unused ToF entry kind 7, whose three kind
-       bits are all stored and read, and the loader writes F on kind 7. Every
-       net that the change needs is found in the routed base netlist before
-       the patch is fixed.
+       bits are all stored and read, and the loader writes F on kind 7. For
+       release 1.2.1's metal-only change, every net that it needed was found
+       in the routed base netlist before the patch was fixed.
      - the change's routed netlist proved equal to the patched RTL (``make
        equivalence``, runs 020 and 024) and the sign-off's equivalence check
        against the patched RTL resynthesised (``signoff/dup_eco.toml``, runs
        020 and 024);
        floor run ``floor_order`` (register 0 and register 4 beats
-       interleaved) on the patched RTL and the routed netlist
+       interleaved) on the RTL (``make floor-bench``) and the routed netlist
+       (``make floor-netlist``)
    * - DR-15
      - Spare scan flip-flops with tied inputs and no chain fail the chain
        check, and leaving them out of the chains breaks full scan.
      - medium
      - The spare flip-flops sit in the ``core_clk`` chains on a branch behind
-       a clock gate that only ``scan_en`` opens. The ECO moves the floor
-       register's flip-flops and the two keep flags onto the loader's gated
-       clocks by metal, and every functional flip-flop stays in a chain of
-       its domain of at most 500.
+       a clock gate that only ``scan_en`` opens. Release 1.2.1's change
+       moved the floor register's flip-flops and the two keep flags onto the
+       loader's gated clocks by metal. Every functional flip-flop stays in a
+       chain of its domain of at most 500.
      - scan shift through all 64 chains and the chain check, on the base
        (run 018, longest 467) and on the change's layouts (runs 020 and
        024); idle power check on the base (run 018)
@@ -176,14 +177,18 @@ covers it.
      - Only streams that never name register 4 are said to behave as in
        release 1.1, and the interface description states the changed count.
      - floor run ``floor_status`` (status word with F = 0 written with and
-       without ``tlast``), on the patched RTL and the routed netlist, and
-       failing on the base RTL (``make eco-bench-base``)
+       without ``tlast``), on the RTL (``make floor-bench``) and the routed
+       netlist (``make floor-netlist``). Up to release 1.2.1 (runs 020 to
+       027) it also failed on the RTL without the floor. That run no longer
+       exists, since no RTL without the floor remains.
    * - DR-17
      - With the specification change kept in the ECO patch, the delivered
        interface description would describe release 1.1.
      - medium
-     - Only the RTL, model and test changes are a patch. The specification,
-       interface description and integration notes describe release 1.2.
+     - Only the RTL, model and test changes were a patch, which release
+       1.2.1 applied to a copy. The specification, interface description and
+       integration notes describe the released block, and the floor is now
+       in ``rtl/``.
      - the patches in ``eco/`` touch ``rtl/``, ``model/`` and ``tests/``
        alone; ``doc/spec.rst``, ``doc/interface.rst`` and
        ``doc/integration.rst`` name register 4 directly (26c3d90)

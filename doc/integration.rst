@@ -7,15 +7,16 @@ SoC between the pixel DMA and the 3D measurement pipeline. Its stream ports
 run on ``fab_clk`` and its solver on ``core_clk``. The two clocks are
 asynchronous, and both must run whenever the block is used or reset.
 
-These notes describe release 1.2. It keeps the outline, pins and supply
-straps of release 1.1, adds spare cells to the base layers and makes one
-functional change, the confidence floor (register 4), in metal and via layers
-alone (section Spare cells and late changes). The layout of release 1.1 is
-the one that the flow builds at 43c0489, and the abstract and timing models
-committed at 3d23cc8 were written from that layout. The RTL changed once for
-release 1.1, at 0501fba, for power, and no port behaves differently. Each
-table names the run, commit or command behind its figures, and a table that
-names 43c0489, 3d23cc8 or a run up to 015 gives figures of release 1.1.
+These notes describe the block that the flow builds from ``rtl/`` (the layout
+of 48c3421). It keeps the outline, pins and supply straps of release 1.1 and
+the spare cells and local tie cells of release 1.2's base layers, and its RTL
+holds the confidence floor (register 4), which release 1.2.1 made in metal and
+via layers alone (section Spare cells and late changes). The layout of release
+1.1 is the one that the flow builds at 43c0489, and the abstract and timing
+models committed at 3d23cc8 were written from that layout. The RTL changed
+once for release 1.1, at 0501fba, for power, and no port behaves differently.
+Each table names the run, commit or command behind its figures, and a table
+that names 43c0489, 3d23cc8 or a run up to 015 gives figures of release 1.1.
 
 Outline
 =======
@@ -245,17 +246,6 @@ the pin, and includes the 5% late derate.
 The chip's clock tree should treat each clock pin as one sink with the
 block's mean register insertion, because every port budget counts from the
 mean register clock arrival.
-
-In release 1.2 the change clocked 97 registers of the ToF loader up to
-1.25 ns after the earliest (useful skew), so that the slow model's latest
-``core_clk`` insertion read 3.080 ns while the register mean stayed 2.145 ns
-(run 021); a chip tree built to that latest insertion, as the harness below
-builds its own, missed the ``scan_out`` budgets. Release 1.2.1 makes the
-same change without moving any register's clock: its registers of
-``core_clk`` lie between 2.050 and 2.265 ns at the slow corner (mean
-2.140 ns) and the slow model's latest insertion reads 2.095 ns at zero pin
-slew, against the base's 2.047 ns (run 023). A chip tree built to the
-model's latest insertion or to the register mean both serve.
 
 Port timing
 ===========
@@ -606,15 +596,15 @@ Spare cells and late changes
 Spare cells
 -----------
 
-The base layers of release 1.2 carry spare cells, so that a later change of
-the logic can be made in metal and via layers alone. They stand in a grid of
-20 x 14 groups over the core (``SPARE_GRID`` in the flow's settings), 157.92
-um apart in x and 150.39 um in y, so that every point of the core lies within
-79 um in x and 76 um in y of a group's nominal point. They are placed after
-global placement. A group whose point falls on an SRAM or its halo moves to
-the nearest free point. Every group holds the cells below (``SPARE_CELLS``).
+The base layers carry spare cells, so that a later change of the logic can
+be made in metal and via layers alone. They stand in a grid of 20 x 14
+groups over the core (``SPARE_GRID`` in the flow's settings), 157.92 um apart
+in x and 150.39 um in y, so that every point of the core lies within 79 um in
+x and 76 um in y of a group's nominal point. They are placed after global
+placement. A group whose point falls on an SRAM or its halo moves to the
+nearest free point. Every group holds the cells below (``SPARE_CELLS``).
 
-.. list-table:: Spare cells (flow settings)
+.. list-table:: Spare cells (flow settings, and make spare-map on the layout of 48c3421)
    :header-rows: 1
 
    * - kind
@@ -645,11 +635,15 @@ the nearest free point. Every group holds the cells below (``SPARE_CELLS``).
    * - scan flip-flop with reset
      - ``sg13g2_sdfrbpq_1``
      - 1
-     - 280
+     - 280, of them 4 sized up to ``sg13g2_sdfrbpq_2`` by repair
    * - tie cells
      - ``sg13g2_tiehi``, ``sg13g2_tielo``
      - 1 and 2
      - 840
+
+The layout of 48c3421 holds 3,920 spare cells, 1.6% of its 241,976 placed
+cells. No other standard cell lies farther than 155 um (Manhattan) from the
+centre of a group, and 99% lie within 142 um.
 
 Every input of a spare is tied through a tie cell of its own group, at most
 eight pins a cell, and every logic output is left open. The flip-flop's reset
@@ -666,126 +660,51 @@ that stays within 500. Test pattern generation must treat the spare
 flip-flops as cells that shift but never capture.
 
 The reset pins of registers without reset are tied high, because every
-flip-flop of the kit has one. Release 1.1 drove them from one tie net that
-repair buffered across the die. In release 1.2 each eight such pins, taken in
-order along a space-filling curve over the core, share a local tie cell at
-their centre (``flow/ties.tcl``).
-
-.. list-table:: Base layers of release 1.2 against release 1.1
-   :header-rows: 1
-
-   * - figure
-     - release 1.1 (run 015)
-     - release 1.2 base layers (run 018)
-   * - placed cells
-     - 224,186
-     - 226,874, of them 3,920 spare cells and 2,966 local tie cells
-   * - cell area
-     - 3,598,150 um2 (run 013)
-     - 3,649,940 um2
-   * - longest scan chain
-     - 442
-     - 467 of 500
-   * - idle power ratio, full load from the bench's workload
-     - 2.02%
-     - 2.06%
-   * - full-load power, sign-off power check
-     - 205.4 mW
-     - 205.5 mW
-   * - global route, edges one track over
-     - 9
-     - 8
-
-The local tie cells stand in for the 4,353 repair cells that release 1.1's
-one tie-high net of these reset pins took (run 012): the base places 2,966
-tie cells and no repair buffer on those nets, 1,387 cells fewer.
-
-.. image:: ../runs/018-spares.png
-   :width: 600
-
-The map shows the 280 groups of the base (blue), the SRAMs (grey) and a
-sample of the placed cells (light grey), from the final layout of run 018.
-No standard cell lies farther than 155 um (Manhattan) from the centre of a
-group; 99% lie within 142 um.
+flip-flop of the kit has one. Each eight such pins, taken in order along a
+space-filling curve over the core, share a local tie cell at their centre
+(``flow/ties.tcl``), in place of one tie net that repair would buffer across
+the die. The layout of 48c3421 holds 3,245 of these tie cells.
 
 Late changes
 ------------
 
-A later change leaves ``rtl/`` and the base flow as they are, so that make
-rebuilds the base database. The RTL, reference model and test changes are
-patches in ``eco/`` that make applies to a copy of the sources. The new logic
-is written as a small module of its own (``eco/floor_delta.sv`` for the
-confidence floor) and synthesised from the spare kinds alone.
+A later change of the logic can be made on the routed layout in metal and via
+layers alone, from the spare cells. Release 1.2.1 made the confidence floor
+this way. Its scripts and patches (``eco/``, ``eco.mk``, ``eco_layout.mk``,
+``signoff/dup_eco.toml``, ``signoff/dup_eco_decks.toml``) stay in the tree,
+outside the build and CI, and run at c6ec322 (tag ``v1.2.1``). The floor is
+now in ``rtl/``, and the release notes of 1.2 and 1.2.1 describe how it was
+wired in metal. Its cases, which the locked testbench does not send, run on
+the RTL (``make floor-bench``, and ``make floor-probe`` for a register 4 entry
+held at the head of the ToF buffer) and on the routed netlist (``make
+floor-netlist``).
 
-``eco/plan_floor.py`` reads the connections of the base's routed database and
-finds by random simulation the base nets whose function the change needs. It
-maps each gate of the change onto a free spare, checks by simulation that
+Such a change leaves ``rtl/`` and the flow as they are, so that make
+rebuilds the routed database that it starts from. Its RTL, reference model
+and test changes are patches in ``eco/`` that make applies to a copy of the
+sources. Its new logic is a small module of its own, synthesised from the
+spare kinds alone. A planner reads the connections of the routed database,
+finds by random simulation the nets whose function the change needs, maps
+each gate of the change onto a free spare, and checks by simulation that
 every register and macro input of the edited netlist follows the patched
-design and that no other one changes, and writes the edits as a script for
-the layout stage. The gates on the change's critical path are placed first,
-by a delay estimate in which the wire that a cell drives counts by the cell's
-weakness (an XOR2 or a small base cell more than a buffer); a weak cell on
-that path hands its load to the big buffer of its own group, and buffers of
-long nets take the shortest way to their loads.
+design and that no other one changes. The gates on the change's critical
+path are placed first, and a weak cell on that path hands its load to the
+big buffer of its own group.
 
-The layout stage ``eco/floor.tcl`` runs on a copy of the base's routed
-database. It makes the planned connections. Every register or clock-gate
-input that the change leaves short of the hold margin at the fast corner gets
-a spare buffer in front, in up to three rounds (release 1.2.1 needed none).
-The stage removes the wires of every touched net, routes only those nets
+A layout stage on a copy of the routed database makes the planned
+connections and puts a spare buffer in front of every register or
+clock-gate input that the change leaves short of the hold margin at the fast
+corner. It removes the wires of every touched net, routes only those nets
 again, and checks antennas. No cell is added, removed, resized or moved, and
-no clock pin of the base is moved: a late change should end its new logic
-in new registers with a whole cycle, as the keep flags below do, rather than
-delay the clock of registers that the base times (release 1.2 did, and its
-views and the chip-level harness carried the delay; run 022).
+no clock pin is moved. The change should end its new logic in new registers
+with a whole cycle rather than delay the clock of registers that the layout
+already times, because the timing models and the chip's clock tree would
+carry that delay.
 
-The change has its own sign-off configuration, ``signoff/dup_eco.toml``, with
-the limits of the base. Its ``[frozen]`` table compares the base layers,
-ports, pins and outline of the changed layout with the base's final layout,
-and its goals hold the cells added, removed and moved at 0 and the rerouted
-nets at 600 at most. Its equivalence check takes the patched RTL, synthesised
-in full, as the reference. The floor runs of the testbench (``floor_levels``,
-``floor_order``, ``floor_status``, ``floor_reset_core``, ``floor_reset_min``
-and ``floor_held``) run on the patched RTL (``make eco-bench``), must each
-fail on the base RTL (``make eco-bench-base``), and run again on the routed
-netlist of the change (``make eco-bench-netlist``). In ``floor_held`` each
-register 4 beat follows the end of a ToF packet, so its entry waits at the
-head of the ToF buffer while the loader is stopped, for the guide packet or
-for the solver, and the samples after it lie between the old and the new
-floor. ``make eco-floor-probe`` runs that case with a probe on the loader,
-which reports each such entry and fails unless one of them changes F ahead of
-samples whose fate the new F decides.
-
-For the confidence floor, a register 4 beat crosses to the core side as ToF
-entry kind 7 with its data, since the base stores and reads all three kind
-bits of an entry. The loader holds F in eight spare flip-flops near it. Their
-clock pins are reconnected to two new leaves of the loader's gated clock
-branch, each a spare buffer one level above the branch's leaf buffers, and
-their reset pins to the loader's reset. They stay in the ``core_clk`` chains
-where the base put them, and each of their shift inputs passes a spare
-buffer for hold. The comparison c >= F is a tree of multiplexers from the
-buffer's read select to two keep flags, spare flip-flops clocked with the
-halves of the word (``keep_low`` on the low sample's gated clock, through a
-spare inverter beside the driver of the level above its leaves;
-``keep_word`` on a leaf of the word's gated clock). 48 spare AND gates, or
-NAND2 with an inverter, or MUX2, clear the low half on its way from
-``low_sample`` into the word and the word's sample field on its way to the
-edge store's write port, where every path through them or from the flags
-has at least 3.2 ns of slack at the slow corner; the sample
-select keeps the base's padding alone.
-
-.. list-table:: The confidence floor in metal, release 1.2.1 (run 024)
-   :header-rows: 1
-
-   * - figure
-     - value
-   * - spare cells used
-     - 233 in 40 of the 280 groups: 32 AND2, 32 NAND2, 23 NOR2, 12 OR2, 35
-       MUX2, 7 XOR2, 44 inverters, 11 small and 27 big buffers, 10
-       flip-flops (the floor register and two keep flags); no hold buffer
-   * - nets routed again
-     - 469 touched by the layout stage, 487 counted by the sign-off's
-       ``[frozen]`` check, on Metal1 to Metal5 and Via1 to Via4
-   * - setup slack, slow corner / hold slack, fast corner
-     - +0.366 ns / +0.044 ns (the change's slowest path: +0.687 ns with the
-       flow's extraction, run 023)
+The change has its own sign-off configuration with the limits of the block.
+Its ``[frozen]`` table compares the base layers, ports, pins and outline of
+the changed layout with those of the layout that it starts from, and its
+goals hold the cells added, removed and moved at 0 and bound the nets routed
+again. Its equivalence check takes the patched RTL, synthesised in full, as
+the reference. The change's own runs of the testbench pass on the patched
+RTL and on its routed netlist, and each fails on the RTL without the change.
