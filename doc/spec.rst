@@ -438,35 +438,50 @@ and a die of 3,178.56 x 2,128.14 um (6,764,421 um2). Run 012 gives the reason
 for 68%. The macro arrangement of the architecture is kept, with the gap
 between the two edge banks of a side widened to 120 um for its pins.
 
-Release 1.2 adds the confidence floor (register 4), because a sample of low
-confidence still pulls the solution with its weight c, however small. The
-RTL in ``rtl/`` stays that of release 1.1, so that the base layers can be
-rebuilt. The change is a patch that is applied to a copy of the sources, and
-it reaches the layout in metal and via layers alone, from spare cells that
-the base layers of release 1.2 carry within the outline of release 1.1 (see
-:doc:`integration`, section Spare cells and late changes).
+The RTL has changed twice since release 1.1. The confidence floor (register
+4, section Confidence floor) was added for release 1.2, because a sample of
+low confidence still pulls the solution with its weight c, however small, and
+has been part of ``rtl/`` since c5d8a81. Since 153898c the lanes round the
+quotient N / D exactly, to nearest with ties up and bit-exact to the
+reference model (section Reciprocal and quotient), because rounding N r
+missed that rounding near ties. Both changes reach a new layout of the whole
+block that the flow builds from ``rtl/``. It keeps the outline, pins and
+supply straps of release 1.1 and the spare cells of the base layers of
+release 1.2 (:doc:`integration`, section Spare cells), which were added for
+changes in metal alone and carried the floor in releases 1.2 and 1.2.1.
 
 Size
 ====
 
-The frozen RTL synthesises to 201,196 cells, of which 28,001 are flip-flops,
-with 3,004,182 um2 of cell area (flat synthesis of run 008, b26a654). Placed
-and routed in run 008, the block holds 226,293 cells and 4.75 mm2 of cells and
-SRAMs. The architecture budgeted about 115,000 placed cells and about 3.8 mm2,
-against a first estimate of 3.0 mm2. Its cell figures leave out clock and
-repair buffers.
+The block is specified at about 115,000 cells and twelve SRAMs as placed,
+with about 3.0 mm2 of cells and SRAMs. The limit is 115,000 cells, and
+sign-off fails a synthesised netlist of more than 1.5 times that, 172,500
+cells. The architecture (section Budgets) plans about 115,000 placed cells
+before clock and repair buffers, about 5,000 of them in each of the 16 lanes,
+and about 3.8 mm2 as placed rather than 3.0 mm2, since its scan flip-flops
+alone take about 1.6 mm2.
+
+The size target is missed. The flat synthesis of run 028 (48c3421) gives
+208,457 cells, 30,267 of them flip-flops, with 3,176,431 um2 of cell area,
+which is 35,957 cells over the bar. The synthesis log counts the twelve SRAMs
+as well (208,469 cells and 4,319,286 um2). Routed, the block holds 241,906
+cells and 5.06 mm2 of cells and SRAMs. The miss comes from the lanes. The 16
+lanes hold 140,400 cells, 60,400 more than planned, and with lanes of the
+planned size the block would synthesise to about 148,000 cells. The design
+keeps the 16 lanes of the architecture, and ``signoff/pending`` lists the
+miss (``dup:size``).
 
 Cells by unit
 -------------
 
 The counts by unit come from a second synthesis of the same sources that keeps
-the unit borders for naming (``make unit-counts``, counted by
-``scripts/cell_counts.py``). It gives 199,880 cells, 0.7% fewer than the flat
+the unit borders for naming (``make unit-counts`` at 48c3421, counted by
+``scripts/cell_counts.py``). It gives 206,391 cells, 1.0% fewer than the flat
 netlist. Area is cell area as synthesised, before the flip-flops are replaced
 by their scan twins. The planned cells are those of the architecture (section
 Budgets), which gives one figure for all units outside the four named there.
 
-.. list-table:: Cells by unit at RTL freeze
+.. list-table:: Cells by unit at 48c3421
    :header-rows: 1
 
    * - unit
@@ -475,84 +490,84 @@ Budgets), which gives one figure for all units outside the four named there.
      - area (um2)
      - planned cells
    * - update lanes, 16
-     - 128,864
-     - 8,960
-     - 1,566,180
+     - 140,400
+     - 11,216
+     - 1,770,280
      - 80,000
    * - window and gather network
-     - 14,997
+     - 15,039
      - 1,702
-     - 208,062
+     - 208,304
      - 8,000
    * - ToF sample file
-     - 9,861
+     - 9,834
      - 5,365
-     - 305,838
+     - 305,720
      - 12,000
    * - guide unit
-     - 8,689
+     - 8,696
      - 4,438
-     - 257,800
+     - 257,798
      - 9,000
    * - prolongation
-     - 11,050
+     - 11,007
      - 1,280
-     - 153,269
+     - 152,599
      -
    * - drain and status
-     - 8,669
+     - 8,697
      - 1,917
-     - 153,652
-     -
-   * - crossing FIFOs
-     - 6,131
-     - 1,694
-     - 120,279
+     - 153,912
      -
    * - depth store
-     - 4,036
+     - 2,881
      - 912
-     - 73,645
+     - 63,177
+     -
+   * - crossing FIFOs
+     - 2,293
+     - 1,694
+     - 89,704
      -
    * - ToF loader, tile pairing, edge store write port
-     - 2,303
-     - 260
-     - 31,725
+     - 2,284
+     - 270
+     - 32,186
      -
    * - stream interfaces
-     - 1,802
+     - 1,766
      - 411
-     - 32,543
+     - 32,446
      -
    * - sequencer
-     - 1,589
+     - 1,596
      - 458
-     - 32,408
+     - 32,459
      -
    * - edge store
-     - 1,539
+     - 1,537
      - 588
-     - 36,637
+     - 36,672
      -
    * - top level, reset and power control
-     - 350
+     - 361
      - 16
-     - 3,534
+     - 3,699
      -
    * - the last nine units together
-     - 37,469
-     - 7,536
-     - 637,692
+     - 32,422
+     - 7,546
+     - 596,854
      - 6,000
    * - total
-     - 199,880
-     - 28,001
-     - 2,975,574
+     - 206,391
+     - 30,267
+     - 3,138,954
      - 115,000
 
-Synthesis exceeds the plan by 84,880 cells. The lanes account for 48,864 of
-them and the units outside the four named for 31,469, most of it in the
-prolongation and the drain. The gather network is 10,492 of the 14,997 cells
+Synthesis exceeds the plan by 91,391 cells. The lanes account for 60,400 of
+them and the units outside the four named for 26,422, most of it in the
+prolongation and the drain. The gather network is 10,488 of the 15,039 cells
 of its row. It places 1,280 operand bits (four depths and four codes for each
 lane) by level, row parity and position, at about eight cells a bit. The ToF
 sample file and the guide unit come within their estimates.
@@ -560,85 +575,111 @@ sample file and the guide unit come within their estimates.
 Update lane
 -----------
 
-A lane is 8,054 cells against the 5,000 planned. Every lane synthesises to the
-same count, and the split below is that of lane 3.
+A lane is 8,775 cells, 701 of them flip-flops, with 110,642 um2 of cell area,
+against the 5,000 cells planned. Every lane synthesises to the same count.
+The count by unit stops at the lane, so the reciprocal is not counted apart.
 
-.. list-table:: One update lane
+.. list-table:: Flip-flops of one lane (``make unit-counts`` at 48c3421)
    :header-rows: 1
 
-   * - part
-     - cells
+   * - path
+     - register
      - flip-flops
-     - area (um2)
-   * - reciprocal (``u_reciprocal``)
-     - 3,230
+   * - weight
+     - operands and their valid bit, term codes, denominator, write flag
+     - 59
+   * - weight
+     - reciprocal, four stages
      - 134
-     - 35,567
-   * - rest of the weight path, depth path
-     - 4,823
-     - 426
-     - 62,289
-   * - clock gate
-     - 1
-     - 0
-     - 31
+   * - weight
+     - term codes, exponent and write enable delayed to the depth path
+     - 47
+   * - depth
+     - operands (four 16-bit neighbours, 24-bit c·z)
+     - 88
+   * - depth
+     - carry-save sum and carry
+     - 60
+   * - depth
+     - numerator N
+     - 30
+   * - depth
+     - first product stage (low product, N, high bits of r)
+     - 70
+   * - depth
+     - second product stage
+     - 30
+   * - depth
+     - scaled quotient and overflow
+     - 17
+   * - depth
+     - low 15 bits of N, three cycles
+     - 45
+   * - depth
+     - D, seven cycles
+     - 98
+   * - depth
+     - result and write bit
+     - 17
+   * - depth
+     - valid bits
+     - 6
    * - lane
-     - 8,054
-     - 560
-     - 97,886
+     -
+     - 701
 
-The 560 flip-flops follow from the lane pipeline. The depth path holds 320 of
-them: the operand register (four 16-bit neighbours and the 24-bit c·z), the
-carry-save sum and carry (two of 30 bits), the numerator (30), the two product
-stages (70 and 31), the scaled quotient (18), the result (17) and six valid
-bits. The weight path holds 240: its operands, term codes and denominator
-(59), the four stages of the reciprocal (134) and the delays that align the
-term codes, the exponent and the write enable with the depth path (47). As
-scan twins the flip-flops take 35,834 um2, a third of the area of the lane
-after the scan swap.
+The two delays of N and D bring them to the remainder test of the rounding
+stage. Synthesis removes three flip-flops of the RTL: bit 0 of the second
+product stage and of the scaled quotient, which the rounding does not read,
+and the result valid bit, which only an assertion reads. As scan twins the
+flip-flops take 44,770 um2, more than a third of the area of the lane after
+the scan swap.
 
-The 7,493 logic cells are mostly arithmetic. Each lane has five multipliers,
-with about 1,470 partial-product bits together. N·r is formed as two 30 x 10
-products in consecutive cycles, and the reciprocal forms M·R0 (14 x 16), E·E
-(18 x 18) and R0·F (17 x 19, signed). The E·E product is the cost of the
-second-order term of the reciprocal (see Reciprocal and quotient), and the
-reciprocal holds 40% of the cells of the lane. Besides the multipliers the
-lane has four term shifters (a 16-bit depth shifted by 0 to 11 places into 30
+Besides its flip-flops and one clock gate, a lane holds 8,073 logic cells,
+mostly arithmetic. Each lane has six multipliers, with about 1,590
+partial-product bits together. N·r is formed as two 30 x 10 products in
+consecutive cycles, the reciprocal forms M·R0 (14 x 16), E·E (18 x 18) and
+R0·F (17 x 19, signed), and the remainder test forms the low 15 bits of s·D
+(16 x 14). The E·E product is the cost of the second-order term of the
+reciprocal (see Reciprocal and quotient). Besides the multipliers the lane
+has four term shifters (a 16-bit depth shifted by 0 to 11 places into 30
 bits), a three-level carry-save adder with a 30-bit adder behind it, the
-normaliser and the 64-entry seed table, and the 31-bit exponent shift with
-rounding and saturation. Because the kit has no full-adder cell, every adder
-bit is built from XOR and AND-OR-invert cells. A lane holds 894 XOR and XNOR
-cells and 2,664 AND-OR-invert and OR-AND-invert cells.
+normaliser and the 64-entry seed table, the 31-bit exponent shift, and the
+16-bit remainder with rounding and saturation. Because the kit has no
+full-adder cell, every adder bit is built from XOR and AND-OR-invert cells.
+A lane holds 990 XOR and XNOR cells and 2,798 AND-OR-invert and OR-AND-invert
+cells.
 
 From synthesis to layout
 ------------------------
 
-.. list-table:: Size of run 008 (b26a654)
+.. list-table:: Size of run 028 (48c3421)
    :header-rows: 1
 
    * - stage
      - cells
      - cell area (um2)
    * - synthesis, flat netlist
-     - 201,196
-     - 3,004,182
-   * - flip-flops as scan twins (outline at RTL freeze)
-     - 201,196
-     - 3,411,694
+     - 208,457
+     - 3,176,431
    * - routed, without fill
-     - 226,293
-     - 3,602,897
+     - 241,906
+     - 3,918,229
 
-Layout adds 35,358 cells and removes 10,261 of the synthesised ones. The added
-cells are 29,681 of timing and electrical repair, 4,937 clock tree buffers,
-621 hold buffers and 119 antenna diodes, whose area is not counted above. With
-the twelve SRAMs (1,142,855 um2) the routed block holds 4,745,752 um2. The
-macros of the kit are larger than the 0.07 and 0.08 mm2 of the first estimate,
-and the SRAMs take 1.14 mm2 rather than 0.88 mm2. The 28,001 flip-flops take
-1.78 mm2 as scan twins, against the 25,000 and 1.6 mm2 that the architecture
-expected, and the remaining 1.82 mm2 is logic and layout buffers. The figures
-other than the outline were read from the synthesised and final netlists of
-run 008.
+Layout adds 44,499 cells and removes 11,050 of the synthesised ones, nearly
+all buffers and inverters that repair replaces. The added cells are 28,019 of
+timing and electrical repair, 5,582 clock tree buffers, 1,007 hold buffers,
+the 3,921 spare cells with the clock gate of their branch, 3,245 local
+tie-high cells for the reset pins of registers without reset, and 2,725 other
+tie cells, most of them at SRAM inputs. The 70 antenna diodes and the fill
+cells are not counted. With the twelve SRAMs (1,142,855 um2) the routed block
+holds 5,061,084 um2, and the flow checks report 76.05% of the core in use.
+The macros of the kit are larger than the 0.07 and 0.08 mm2 of the first
+estimate, and the SRAMs take 1.14 mm2 rather than 0.88 mm2. The 30,267
+flip-flops take 1.93 mm2 as scan twins, against the 25,000 and 1.6 mm2 that
+the architecture expected, and the remaining 1.99 mm2 is logic, spare cells
+and layout buffers. The figures were read with ``scripts/cell_counts.py``
+from the synthesised and routed netlists of run 028.
 
 Lane count and tile time
 ------------------------
@@ -716,5 +757,5 @@ read-after-write gap is longer than its slots. Eight lanes miss the budget by
 than the 558 seen at 16 lanes. The time changes only where ⌈32/L⌉ or ⌈16/L⌉
 does. Nine and 10 lanes therefore take as long as 8, and 11 to 15 lanes as
 long as 12. Within the accepted range, 11 to 16 lanes meet the budget. Twelve
-lanes would leave 748 cycles (10%) and hold 32,216 fewer lane cells. The
+lanes would leave 748 cycles (10%) and hold 35,100 fewer lane cells. The
 design keeps 16 lanes.
