@@ -20,11 +20,12 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ
 export CORNERS = slow fast
 
 # floorplan
-# The outline of release 1.1 is fixed, and no longer follows the netlist. Its
-# core is 68% full at the floorplan, where the tightest area of the global
-# route stays within what detailed routing can fill.
-export DIE_AREA = 0 0 3178.56 2128.14
-export CORE_AREA = 10.08 11.34 3168.48 2116.80
+# The core is 68% full at the floorplan, with flip-flops counted as their scan
+# twins, where the tightest area of the global route stays within what
+# detailed routing can fill: 571 rows and an aspect of 1.5 for the
+# 4,751,528 um2 of cells and SRAMs that the netlist gives.
+export DIE_AREA = 0 0 3257.76 2181.06
+export CORE_AREA = 10.08 11.34 3247.68 2169.72
 # The stock tie repair gives each tied pin a cell of its own, over 23,000 for
 # the reset pins of the registers without reset. flow/ties.tcl gives each
 # eight of them one tie cell after the first global placement instead, which
