@@ -445,10 +445,14 @@ has been part of ``rtl/`` since c5d8a81. Since 153898c the lanes round the
 quotient N / D exactly, to nearest with ties up and bit-exact to the
 reference model (section Reciprocal and quotient), because rounding N r
 missed that rounding near ties. Both changes reach a new layout of the whole
-block that the flow builds from ``rtl/``. It keeps the outline, pins and
-supply straps of release 1.1 and the spare cells of the base layers of
-release 1.2 (:doc:`integration`, section Spare cells), which were added for
-changes in metal alone and carried the floor in releases 1.2 and 1.2.1.
+block that the flow builds from ``rtl/``. The mended lanes fill the outline
+of release 1.1 to 71.45% at the floorplan, so the outline is derived anew at
+68%: a core of 3,237.60 x 2,158.38 um (571 rows) and a die of 3,257.76 x
+2,181.06 um (7,105,370 um2) for 4,751,528 um2 of cells as scan twins and
+SRAMs. The block keeps the macro arrangement, the pin order and the supply
+grid pitch, and the spare cells of the base layers of release 1.2
+(:doc:`integration`, section Spare cells), which were added for changes in
+metal alone and carried the floor in releases 1.2 and 1.2.1.
 
 Size
 ====
@@ -461,11 +465,11 @@ before clock and repair buffers, about 5,000 of them in each of the 16 lanes,
 and about 3.8 mm2 as placed rather than 3.0 mm2, since its scan flip-flops
 alone take about 1.6 mm2.
 
-The size target is missed. The flat synthesis of run 028 (48c3421) gives
+The size target is missed. The flat synthesis of run 030 (a4bec25) gives
 208,457 cells, 30,267 of them flip-flops, with 3,176,431 um2 of cell area,
 which is 35,957 cells over the bar. The synthesis log counts the twelve SRAMs
-as well (208,469 cells and 4,319,286 um2). Routed, the block holds 241,906
-cells and 5.06 mm2 of cells and SRAMs. The miss comes from the lanes. The 16
+as well (208,469 cells and 4,319,286 um2). Routed, the block holds 239,476
+cells and 5.05 mm2 of cells and SRAMs. The miss comes from the lanes. The 16
 lanes hold 140,400 cells, 60,400 more than planned, and with lanes of the
 planned size the block would synthesise to about 148,000 cells. The design
 keeps the 16 lanes of the architecture, and ``signoff/pending`` lists the
@@ -653,7 +657,7 @@ cells.
 From synthesis to layout
 ------------------------
 
-.. list-table:: Size of run 028 (48c3421)
+.. list-table:: Size of run 030 (a4bec25)
    :header-rows: 1
 
    * - stage
@@ -663,23 +667,24 @@ From synthesis to layout
      - 208,457
      - 3,176,431
    * - routed, without fill
-     - 241,906
-     - 3,918,229
+     - 239,476
+     - 3,903,351
 
-Layout adds 44,499 cells and removes 11,050 of the synthesised ones, nearly
-all buffers and inverters that repair replaces. The added cells are 28,019 of
-timing and electrical repair, 5,582 clock tree buffers, 1,007 hold buffers,
-the 3,921 spare cells with the clock gate of their branch, 3,245 local
-tie-high cells for the reset pins of registers without reset, and 2,725 other
-tie cells, most of them at SRAM inputs. The 70 antenna diodes and the fill
+Layout adds 42,320 cells and removes 11,301 of the synthesised ones, nearly
+all buffers and inverters that repair replaces. The added cells are 25,990 of
+timing and electrical repair, 5,558 clock tree buffers, 836 hold buffers,
+the 3,921 spare cells with the clock gate of their branch, 3,248 local
+tie-high cells for the reset pins of registers without reset, and 2,767 other
+tie cells, most of them at SRAM inputs. The 75 antenna diodes and the fill
 cells are not counted. With the twelve SRAMs (1,142,855 um2) the routed block
-holds 5,061,084 um2, and the flow checks report 76.05% of the core in use.
+holds 5,046,206 um2, and the flow checks report 72.15% of the core in use.
 The macros of the kit are larger than the 0.07 and 0.08 mm2 of the first
 estimate, and the SRAMs take 1.14 mm2 rather than 0.88 mm2. The 30,267
 flip-flops take 1.93 mm2 as scan twins, against the 25,000 and 1.6 mm2 that
-the architecture expected, and the remaining 1.99 mm2 is logic, spare cells
+the architecture expected, and the remaining 1.97 mm2 is logic, spare cells
 and layout buffers. The figures were read with ``scripts/cell_counts.py``
-from the synthesised and routed netlists of run 028.
+from the synthesised and routed netlists of run 030, and the added cells by
+their instance names in the final netlist.
 
 Lane count and tile time
 ------------------------
