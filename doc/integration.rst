@@ -7,39 +7,39 @@ SoC between the pixel DMA and the 3D measurement pipeline. Its stream ports
 run on ``fab_clk`` and its solver on ``core_clk``. The two clocks are
 asynchronous, and both must run whenever the block is used or reset.
 
-These notes describe the block that the flow builds from ``rtl/`` (the layout
-of 48c3421). It keeps the outline, pins and supply straps of release 1.1 and
-the spare cells and local tie cells of release 1.2's base layers, and its RTL
-holds the confidence floor (register 4), which release 1.2.1 made in metal and
-via layers alone (section Spare cells and late changes). The layout of release
-1.1 is the one that the flow builds at 43c0489, and the abstract and timing
-models committed at 3d23cc8 were written from that layout. The RTL changed
-once for release 1.1, at 0501fba, for power, and no port behaves differently.
-Each table names the run, commit or command behind its figures, and a table
-that names 43c0489, 3d23cc8 or a run up to 015 gives figures of release 1.1.
+These notes describe the block that the flow builds from ``rtl/``, the
+layout of a4bec25 that run 030 signed off, with its views in ``views/``. Its
+RTL holds the confidence floor (register 4) and rounds each quotient N / D
+exactly. Its base layers carry spare cells and local tie cells (section
+Spare cells and late changes). Each table names the run, commit or command
+behind its figures.
 
 Outline
 =======
 
-The outline of release 1.1 is set in the flow's settings at 68% utilisation
-at the floorplan, the smallest at which the tightest area of the global route
-stays within what detailed routing can fill (run 012). The floorplan check
-fails on any other die or core. The die is 18% smaller than that of release
-1.0 (8,259,907 um2).
+The outline is set in the flow's settings so that the synthesised cells,
+each flip-flop at the area of its scan twin, and the SRAMs fill 68% of the
+core at the floorplan, at an aspect of 1.5. Run 012 found 68% the smallest
+utilisation at which the tightest area of the global route stays within what
+detailed routing can fill. The floorplan check fails on a die or core other
+than the settings', on another aspect, and on a utilisation over 69%.
 
-.. list-table:: Outline (flow settings and make flow-checks, layout of 43c0489)
+.. list-table:: Outline (flow settings, make check-floorplan and make flow-checks, layout of a4bec25)
    :header-rows: 1
 
    * - item
      - value
    * - die
-     - 3,178.56 x 2,128.14 um (6,764,421 um2), origin at the lower left corner
+     - 3,257.76 x 2,181.06 um (7,105,370 um2), origin at the lower left corner
    * - core
-     - 3,158.40 x 2,105.46 um, from (10.08, 11.34) to (3,168.48, 2,116.80) um
+     - 3,237.60 x 2,158.38 um (571 rows), from (10.08, 11.34) to (3,247.68,
+       2,169.72) um
    * - die to core
      - 10.08 um on the west and east edges, 11.34 um on the south and north edges
+   * - cells and SRAMs at the floorplan
+     - 4,751,528 um2, 68.00% of the core
    * - routed cells and SRAMs
-     - 4,741,010 um2, 71.29% of the core
+     - 72.15% of the core
 
 Pins
 ====
@@ -49,7 +49,7 @@ Each signal pin is one rectangle at the die edge, 0.72 um deep and 0.2 um
 wide. The positions below are pin centres along the edge, in die
 coordinates.
 
-.. list-table:: Signal pins (abstract of 3d23cc8)
+.. list-table:: Signal pins (abstract of a4bec25)
    :header-rows: 1
 
    * - side
@@ -62,35 +62,35 @@ coordinates.
      - ``guide_tdata[0]`` to ``[31]``, ``guide_tlast``, ``guide_tready``,
        ``guide_tvalid``
      - 35
-     - y 1,024.38 to 1,062.60
+     - y 1,050.84 to 1,089.06
    * - west
      - Metal3
      - ``tof_tdata[0]`` to ``[31]``, ``tof_tlast``, ``tof_tready``,
        ``tof_tvalid``
      - 35
-     - y 1,063.86 to 1,102.08
+     - y 1,090.32 to 1,128.54
    * - east
      - Metal3
      - ``depth_tdata[0]`` to ``[31]``, ``depth_tlast``, ``depth_tready``,
        ``depth_tuser``, ``depth_tvalid``
      - 36
-     - y 1,024.80 to 1,101.66
+     - y 1,051.26 to 1,128.12
    * - south
      - Metal2
      - ``scan_in[i]`` and ``scan_out[i]`` side by side, chains 0 to 31
      - 64
-     - x 733.44 to 807.84
+     - x 733.92 to 834.24
    * - south
      - Metal2
      - ``scan_mode``, ``core_rst_n``, ``core_clk``, ``fab_clk``,
        ``fab_rst_n``, ``scan_en``
      - 6
-     - x 1,557.60 to 1,620.48
+     - x 1,586.40 to 1,671.36
    * - south
      - Metal2
      - ``scan_in[i]`` and ``scan_out[i]`` side by side, chains 32 to 63
      - 64
-     - x 2,370.24 to 2,444.64
+     - x 2,423.52 to 2,523.84
 
 The west and east pins lie in the gap between the two edge banks on each
 side, and the south pins in the three gaps between the lower depth banks.
@@ -108,7 +108,7 @@ Supply
 The supply pins are the vertical TopMetal1 straps of the block's grid. Each
 runs the full height of the die, and every strap must be fed.
 
-.. list-table:: Supply straps (abstract of 3d23cc8)
+.. list-table:: Supply straps (abstract of a4bec25)
    :header-rows: 1
 
    * - pin
@@ -116,20 +116,20 @@ runs the full height of the die, and every strap must be fed.
      - width
      - centres (um)
    * - ``VDD``
-     - 88
+     - 90
      - 2.2 um
-     - x = 34.08 + 36 k, k = 0 to 87 (last at 3,166.08)
+     - x = 34.08 + 36 k, k = 0 to 89 (last at 3,238.08)
    * - ``VSS``
-     - 88
+     - 90
      - 2.2 um
-     - x = 16.08 + 36 k, k = 0 to 87 (last at 3,148.08)
+     - x = 16.08 + 36 k, k = 0 to 89 (last at 3,220.08)
 
 The TopMetal1 obstruction stops 1.64 um, the layer's spacing, short of each
 strap on either side, so the chip can land TopVia2 anywhere along a strap.
 
-The static IR drop below was analysed on the layout of 43c0489 with the
+The static IR drop below was analysed on the layout of a4bec25 with the
 activity of the full-load window of the sustained workload, at the slow
-corner (1.08 V), 216.2 mW in all. The first row feeds the grid at every
+corner (1.08 V). The first row feeds the grid at every
 TopMetal1 strap, as sign-off does. The other rows add the chip's TopMetal2
 straps across the block, 30 um wide in ``VDD`` and ``VSS`` pairs 5 um apart
 (rule TM2.bR), joined by a TopVia2 array at each crossing with a strap of
@@ -137,33 +137,33 @@ their net, and feed them only at their two ends on the west and east edges.
 The limit of 3% a rail is the block's share, and the drop of the chip's own
 grid adds to it.
 
-.. list-table:: Static IR drop (make ir-chip-feed on the layout of 43c0489)
+.. list-table:: Static IR drop (make ir-chip-feed on the layout of a4bec25: run 030, and IR_STRAP_PITCH set to 250, 1000 and edges with run 030's activity)
    :header-rows: 1
 
    * - feed
      - ``VDD``
      - ``VSS``
    * - at every TopMetal1 strap
-     - 2.19 mV (0.20%)
-     - 2.85 mV (0.26%)
+     - 2.26 mV (0.21%)
+     - 3.51 mV (0.33%)
    * - TopMetal2 straps every 250 um
-     - 6.16 mV (0.57%)
-     - 6.45 mV (0.60%)
+     - 6.60 mV (0.61%)
+     - 7.82 mV (0.72%)
    * - TopMetal2 straps every 500 um
-     - 9.68 mV (0.90%)
-     - 9.89 mV (0.92%)
+     - 10.08 mV (0.93%)
+     - 11.28 mV (1.04%)
    * - TopMetal2 straps every 1,000 um
-     - 15.30 mV (1.42%)
-     - 14.98 mV (1.39%)
+     - 15.47 mV (1.43%)
+     - 16.42 mV (1.52%)
    * - TopMetal2 straps at the south and north edges only
-     - 23.78 mV (2.20%)
-     - 23.52 mV (2.18%)
+     - 24.50 mV (2.27%)
+     - 25.70 mV (2.38%)
 
 The worst drop lies near the centre of the block in each case, farthest from
 the feeds. The chip should cross the block with ``VDD`` and ``VSS`` TopMetal2
-straps at most 500 um apart, which keeps the block under 1% a rail and leaves
-22.5 mV of the 32.4 mV limit to the chip's grid. A feed from the south and
-north edges alone uses 73% of the limit before any drop of the chip's grid.
+straps at most 500 um apart, which keeps the block near 1% a rail and leaves
+21.1 mV of the 32.4 mV limit to the chip's grid. A feed from the south and
+north edges alone uses 79% of the limit before any drop of the chip's grid.
 The analysis joins every TopMetal1 strap at each crossing, and the figures do
 not hold for a chip grid that leaves straps unconnected.
 
@@ -177,12 +177,12 @@ Power
      - power
      - analysis
    * - full load, sustained workload
-     - 205.4 mW, of which 51.1 mW in the SRAMs and 32.6 mW in the clock
-       network
-     - sign-off power check, run 013
+     - 223.2 mW, of which 51.1 mW in the SRAMs and 36.4 mW in the 5,637
+       cells of the clock network
+     - sign-off power check, run 030
    * - full load and idle, standard cells only
-     - 228.6 mW at full load, 4.63 mW idle (2.02% of full load)
-     - idle power script, run 013, typical corner (1.20 V, 25 C), final
+     - 254.2 mW at full load, 4.63 mW idle (1.82% of full load)
+     - idle power script, run 030, typical corner (1.20 V, 25 C), final
        parasitics, full load from the first to the fourth status packet of
        the sustained workload, idle for 10 us with both clocks running after
        the last tile
@@ -214,7 +214,7 @@ corner. The register insertion below is that of the clock tree report, with
 the sg13g2_buf_4 that the block's constraints place on every input driving
 the pin, and includes the 5% late derate.
 
-.. list-table:: Insertion delay (models of 3d23cc8, make clock-report on the layout of 43c0489)
+.. list-table:: Insertion delay (models of a4bec25, make clock-report on its layout, run 030)
    :header-rows: 1
 
    * - pin
@@ -224,23 +224,23 @@ the pin, and includes the 5% late derate.
      - SRAM clock pins
    * - ``core_clk``
      - slow
-     - 1.483 / 2.066 ns
-     - 2.088 to 2.234 ns (2.168 ns)
-     - 1.623 to 1.700 ns
+     - 1.551 / 2.145 ns
+     - 2.115 to 2.306 ns (2.216 ns)
+     - 1.682 to 1.768 ns
    * - ``core_clk``
      - fast
-     - 0.686 / 0.970 ns
-     - 0.909 to 1.032 ns (0.971 ns)
-     - 0.735 to 0.780 ns
+     - 0.710 / 0.983 ns
+     - 0.924 to 1.043 ns (0.995 ns)
+     - 0.756 to 0.803 ns
    * - ``fab_clk``
      - slow
-     - 1.025 / 1.056 ns
-     - 1.143 to 1.174 ns (1.157 ns)
+     - 1.162 / 1.197 ns
+     - 1.236 to 1.272 ns (1.253 ns)
      -
    * - ``fab_clk``
      - fast
-     - 0.503 / 0.521 ns
-     - 0.541 to 0.561 ns (0.551 ns)
+     - 0.559 / 0.578 ns
+     - 0.575 to 0.595 ns (0.587 ns)
      -
 
 The chip's clock tree should treat each clock pin as one sink with the
@@ -327,8 +327,8 @@ stream).
 
 A 1280 x 960 frame is 690 tiles, so 30 frames/s leaves 48.3 us a tile. With
 the default sweeps the block takes 4,655 ``core_clk`` cycles (30.0 us) a tile
-in the sustained run, on the RTL of 0501fba and on the netlist of the layout
-of 43c0489, so the input streams set the frame rate.
+in the sustained run, on the RTL and on the final netlist (run 030), so the
+input streams set the frame rate.
 Raising the sweep counts beyond the defaults can exceed the 7,400 cycles a
 tile (47.7 us) that the specification allows.
 
@@ -368,7 +368,7 @@ Scan shift runs at 25 MHz on both clock pins with ``scan_mode`` and
 mission mode the chip must hold both low. Each chain lies within one clock
 domain, and no chain inverts its data.
 
-.. list-table:: Scan chains (netlist of the layout of 43c0489, 28,001 flip-flops)
+.. list-table:: Scan chains (netlist of the layout of a4bec25, run 030, 30,547 flip-flops)
    :header-rows: 1
 
    * - chains
@@ -381,15 +381,17 @@ domain, and no chain inverts its data.
      - south, west group
    * - 4 to 31
      - ``core_clk``
-     - 441 or 442
+     - 479 to 500
      - south, west group
    * - 32 to 63
      - ``core_clk``
-     - 441 or 442
+     - 479 to 493
      - south, east group
 
-Of the 60 ``core_clk`` chains, 35 hold 442 flip-flops and 25 hold 441. The
-limit is 500.
+Synthesis stitches the 30,267 flip-flops of the RTL into chains of 479 or 480
+on ``core_clk``, and layout stitches each of the 280 spare flip-flops into
+the chain of its nearest chain flip-flop, while that chain stays within the
+limit of 500. The longest chain holds 500.
 
 The SRAMs have no test access from the chip. Their built-in test ports are
 tied inactive, no test controller is in the block, and ``scan_mode`` holds
@@ -598,13 +600,13 @@ Spare cells
 
 The base layers carry spare cells, so that a later change of the logic can
 be made in metal and via layers alone. They stand in a grid of 20 x 14
-groups over the core (``SPARE_GRID`` in the flow's settings), 157.92 um apart
-in x and 150.39 um in y, so that every point of the core lies within 79 um in
-x and 76 um in y of a group's nominal point. They are placed after global
+groups over the core (``SPARE_GRID`` in the flow's settings), 161.88 um apart
+in x and 154.17 um in y, so that every point of the core lies within 81 um in
+x and 78 um in y of a group's nominal point. They are placed after global
 placement. A group whose point falls on an SRAM or its halo moves to the
 nearest free point. Every group holds the cells below (``SPARE_CELLS``).
 
-.. list-table:: Spare cells (flow settings, and make spare-map on the layout of 48c3421)
+.. list-table:: Spare cells (flow settings, and make spare-map on the layout of a4bec25)
    :header-rows: 1
 
    * - kind
@@ -635,15 +637,15 @@ nearest free point. Every group holds the cells below (``SPARE_CELLS``).
    * - scan flip-flop with reset
      - ``sg13g2_sdfrbpq_1``
      - 1
-     - 280, of them 4 sized up to ``sg13g2_sdfrbpq_2`` by repair
+     - 280, of them 10 sized up to ``sg13g2_sdfrbpq_2`` by repair
    * - tie cells
      - ``sg13g2_tiehi``, ``sg13g2_tielo``
      - 1 and 2
      - 840
 
-The layout of 48c3421 holds 3,920 spare cells, 1.6% of its 241,976 placed
-cells. No other standard cell lies farther than 155 um (Manhattan) from the
-centre of a group, and 99% lie within 142 um.
+The layout of a4bec25 holds 3,920 spare cells, 1.6% of its 239,476 routed
+cells. No other standard cell lies farther than 160 um (Manhattan) from the
+centre of a group, and 99% lie within 145 um.
 
 Every input of a spare is tied through a tie cell of its own group, at most
 eight pins a cell, and every logic output is left open. The flip-flop's reset
@@ -663,7 +665,7 @@ The reset pins of registers without reset are tied high, because every
 flip-flop of the kit has one. Each eight such pins, taken in order along a
 space-filling curve over the core, share a local tie cell at their centre
 (``flow/ties.tcl``), in place of one tie net that repair would buffer across
-the die. The layout of 48c3421 holds 3,245 of these tie cells.
+the die. The layout of a4bec25 holds 3,248 of these tie cells.
 
 Late changes
 ------------
