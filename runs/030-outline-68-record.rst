@@ -65,10 +65,10 @@ lane 6, survives the locked bench; the lane's unit bench catches it.
 Own checks
 ==========
 
-All 19 of the project's own steps after the sign-off command passed, on the
-same build (``030/own-checks-excerpt.txt``); the make step ``sign-off``
-failed, since the command's verdict was OPEN rather than PASS. The steps:
-GDS, view files, scan shift (64 chains, longest 500 of 500, 1,256 cycles
+Of the 20 steps of ``make signoff``, 19 passed on the same build
+(``030/own-checks-excerpt.txt``); the step ``sign-off`` failed, since the
+command's verdict was OPEN rather than PASS. The steps that passed: GDS,
+view files, scan shift (64 chains, longest 500 of 500, 1,256 cycles
 shifted), idle power (1.82%, idle 4.629 mW, full load 254.198 mW from the
 bench's workload), IR drop with the chip's feed every 500 um (0.934% VDD,
 1.045% VSS), flow checks (setup +0.524 ns, hold +0.087 ns at the fast

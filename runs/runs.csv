@@ -29,4 +29,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_mm2,note
 027-release,0fddcfc,signoff with release bars,0.366,0.00,0.044,8,0,226874,4.793,make signoff SIGNOFF_FLAGS=--release from a clean clone of 0fddcfc with empty build and home folders and no other sign-off session beside it: SIGNOFF PASS with 31 checks (record 20 of 20 against run 024; [frozen]: 0 cells added/removed/resized/moved; 487 nets rerouted); 21 of 21 own checks passed
 028-signoff-stopped,48c3421,signoff with record (stopped),0.422,0.00,0.086,20,0,241906,5.06,make signoff --record of the new layout from rtl/ (floor in the RTL; exact quotient) in a clean clone: 16 sign-off checks passed (slack 42 of 42) before a machine restart ended the run and lost its log; slack and hold here are the flow checks of the identical layout; no verdict
 029-signoff-stopped,2ba8896,signoff with record (stopped),,,,,,,,make signoff --record of the layout of 48c3421 in a clean clone of 2ba8896: rebuilt to grid passed before a machine restart ended the run and lost its log; superseded: CI of 6d33bbd failed the own floorplan check on this layout (71.45% at the floorplan over the ceiling of 69%)
-030-outline-68-record,a4bec25,signoff with record,0.147,0.00,0.060,26,0,239476,5.05,make signoff --record of the new layout (floor in the RTL; exact quotient; outline derived anew at 68%) from a clean clone of a4bec25: SIGNOFF OPEN with 29 checks passed and size open (200730 cells counted against 172500; listed in signoff/pending); 19 of 19 own checks after the command passed; CI of a4bec25 passed in 30 min 9 s beside it
+030-outline-68-record,a4bec25,signoff with record,0.147,0.00,0.060,26,0,239476,5.05,make signoff --record of the new layout (floor in the RTL; exact quotient; outline derived anew at 68%) from a clean clone of a4bec25: SIGNOFF OPEN with 29 checks passed and size open (200730 cells counted against 172500; listed in signoff/pending); 19 of the 20 make signoff steps passed (sign-off itself OPEN); CI of a4bec25 passed in 30 min 9 s beside it
