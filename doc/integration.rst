@@ -520,23 +520,23 @@ within the rest of the period less the uncertainty. ``make
 harness-selftest`` shows each check failing on a spoiled abstract, grid or
 budget, and both targets run in ``make signoff``.
 
-.. list-table:: Harness (make harness on the views of 3d23cc8)
+.. list-table:: Harness (make harness on the views of a4bec25)
    :header-rows: 1
 
    * - item
      - result
    * - die
-     - 3,379.20 x 2,328.90 um, block at (100.32, 100.38) um
+     - 3,458.40 x 2,381.82 um, block at (100.32, 100.38) um
    * - abstract
-     - 240 signal pins on their sides with a clear way in, 176 supply straps
+     - 240 signal pins on their sides with a clear way in, 180 supply straps
        clear on TopMetal1
    * - ports
      - 233 on harness registers, 7 on top-level ports (the two clock pins
        and the five ports named below)
    * - routing
-     - 730 nets routed, none unrouted, no routing or antenna violation
+     - 740 nets routed, none unrouted, no routing or antenna violation
    * - grid
-     - all 176 block straps fed, each by 11 or more TopVia2 arrays at most
+     - all 180 block straps fed, each by 11 or more TopVia2 arrays at most
        200 um apart, TM2.bR held with 10 um between the closest wide lines
 
 The worst slack of each group of ports is given below on each side of the
@@ -544,7 +544,7 @@ block's pin. The harness's slack is what the port's budget leaves over the
 harness's own wire and cells, so the stream inputs use less than 0.9 ns of
 their 4.0 ns.
 
-.. list-table:: Port budgets in the harness (make harness on the views of 3d23cc8)
+.. list-table:: Port budgets in the harness (make harness on the views of a4bec25)
    :header-rows: 1
 
    * - ports
@@ -552,36 +552,36 @@ their 4.0 ns.
      - delay outside the block (ns)
      - setup slack at the slow corner, harness / block (ns)
      - hold slack at the fast corner, harness / block (ns)
-   * - guide and ToF inputs (66)
+   * - guide and ToF inputs, ``fab_rst_n``, ``scan_in[0]`` to ``[3]`` (71)
      - ``fab_clk``
      - 0 to 4.0
-     - 3.103 / 3.819
-     - 0.222 / 0.255
-   * - ``guide_tready``, ``tof_tready``
-     - ``fab_clk``
-     - 0 to 4.0
-     - 3.019 / 3.972
-     - 0.113 / 0.695
-   * - depth outputs (35)
-     - ``fab_clk``
-     - 0 to 5.0
-     - 4.053 / 3.923
-     - 0.077 / 0.192
+     - 3.186 / 3.520
+     - 0.189 / 0.048, with ``depth_tready``
    * - ``depth_tready``
      - ``fab_clk``
      - 0 to 5.0
-     - 4.610 / 2.412
-     - 0.164 / 0.163
-   * - ``fab_rst_n``, ``scan_in[0]`` to ``[3]``, ``scan_out[0]`` to ``[3]``
+     - 4.473 / 1.870
+     - as above
+   * - depth outputs (35)
+     - ``fab_clk``
+     - 0 to 5.0
+     - 3.934 / 2.762
+     - 0.085 / 0.434, with the six below
+   * - ``guide_tready``, ``tof_tready``, ``scan_out[0]`` to ``[3]``
      - ``fab_clk``
      - 0 to 4.0
-     - 3.166 / 3.562
-     - 0.092 / 0.285
-   * - ``scan_in[4]`` to ``[63]``, ``scan_out[4]`` to ``[63]``
+     - 2.966 / 4.091
+     - as above
+   * - ``scan_in[4]`` to ``[63]``
      - ``core_clk``
      - 0 to 2.58
-     - 0.956 / 1.527
-     - 0.124 / 0.025
+     - 1.715 / 1.922
+     - 0.176 / 0.015
+   * - ``scan_out[4]`` to ``[63]``
+     - ``core_clk``
+     - 0 to 2.58
+     - 1.075 / 1.833
+     - 0.158 / 0.318
 
 Some ports are left out. ``core_rst_n``, which the models time against both
 clocks, ``scan_en`` and ``scan_mode``, which mission mode holds constant, and
