@@ -1,6 +1,6 @@
-=================================================================
+===================================================================
 030: sign-off of the new layout in the outline at 68%, ``--record``
-=================================================================
+===================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of a4bec25 with
 an empty build folder, at eight threads for the flow and four cores for the
