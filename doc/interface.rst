@@ -221,9 +221,10 @@ The status packet is one beat with ``tuser`` and ``tlast`` high.
 
 A stream whose packet has ended frames no further beat until that packet is
 paired or discarded, although its port takes up to 20 more beats into the
-input buffer. An error is therefore counted in the status of the first solved
-tile whose packet on the same stream ends with or after the beat that shows
-the error, so the extra beats of a long packet count with the next tile. A
+input buffer, not counting beats that are dropped without an error of their
+own. An error is therefore counted in the status of the first solved tile
+whose packet on the same stream ends with or after the beat that shows the
+error, so the extra beats of a long packet count with the next tile. A
 discarded packet is counted in the status of the next tile that is paired.
 The short error of a packet that a ToF header closes counts with the tile of
 that packet, and the empty packet of a header with ``tlast`` counts its own
